@@ -15,14 +15,14 @@ circuit within it.
 Clocks
 ------
 
-======== ========== ================ ==============================================
-Clock    Port       Period           Relation
-======== ========== ================ ==============================================
-clk      clk        1.111 ns         core clock
-axi_clk  axi_clk    2.222 ns         ``clk`` divided by 2 outside the block, rising
-                                     edges aligned, so the two are synchronous
-alarm_clk alarm_clk 3.215 ns         311.04 MHz, asynchronous to both
-======== ========== ================ ==============================================
+=========== =========== ========== ==============================================
+Clock       Port        Period     Relation
+=========== =========== ========== ==============================================
+clk         clk         1.111 ns   core clock
+axi_clk     axi_clk     2.222 ns   ``clk`` divided by 2 outside the block, rising
+                                   edges aligned, so the two are synchronous
+alarm_clk   alarm_clk   3.215 ns   311.04 MHz, asynchronous to both
+=========== =========== ========== ==============================================
 
 In scan shift the tester drives all three clock ports at 10 ns with
 ``scan_en`` and ``test_mode`` at 1. The chip bypasses the ``axi_clk``
@@ -233,7 +233,7 @@ or'ed with (stored M == 10). ``discard`` is set for late and malformed
 packets. A descriptor for a circuit that is not enabled is taken and has no
 effect: no command, no counter, no event.
 
-Each LOPS entry or exit found by the scan yields one command with
+Each LOPS entry found by the scan (the scan never ends LOPS) yields one command with
 ``scan = 1``, ``discard = 0`` and ``ais`` and ``rdi`` as above. A scan
 visit that would need a command while the command queue has no room is
 not done; the same circuit is visited again in the next frame.
@@ -343,11 +343,15 @@ Offset      Name           Access Fields
                                   initialization and the profiles are loaded
 0x00008     IRQ_STATUS     R/W1C  [0] event: the top event FIFO is not empty (level);
                                   [1] overflow: a changed bit is set (level);
-                                  [2] alarm_drop: ALARM_DROPS changed (sticky, write 1
-                                  to clear)
+                                  [2] alarm_drop: an update was dropped at the crossing
+                                  since the bit was last cleared (sticky, write 1 to
+                                  clear); the clearing of ALARM_DROPS by alarm_rst_n
+                                  does not set it
 0x0000C     IRQ_ENABLE     R/W    [2:0] enables of IRQ_STATUS[2:0]; reset 0
 0x00010     EVENT          R      pops one event (event word above)
-0x00014     ALARM_DROPS    R      [15:0] updates dropped at the crossing, wrapping
+0x00014     ALARM_DROPS    R      [15:0] updates dropped at the crossing, wrapping;
+                                  a read within 8 axi_clk cycles after an alarm
+                                  reset may return any value
 0x00040+4p  PROFILE[p]     R/W    [7:0] entry run, [15:8] exit run; each 1 to 127, or
                                   the write is refused; reset 8 and 8
 0x00060+4p  AGING[p]       R/W    [23:0] aging period in clk cycles: 0 (off) or 3,072
@@ -425,10 +429,12 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and
 released at any time. Each passes a three-flop synchronizer in its domain.
-When the second stage falls, every valid and ready output of the domain is
-forced low; the logic takes the reset one edge later, from the third stage.
-The outputs stay low until both stages are high again, so no transfer
-completes at an edge at which the logic behind it is still in reset.
+When the second stage falls (in a slice, the copy of it that the reset
+pipeline brings there), every valid and ready output behind it is forced
+low, and the logic behind it takes the reset one edge later, from the third
+stage. The outputs stay low until both stages are high again, so no
+transfer completes at an edge at which the logic behind it is still in
+reset.
 
 ============= ============ ===============================================================
 Reset         Minimum      What a reset of this domain alone does
@@ -466,12 +472,9 @@ as if reset alone, and the block is ready when the last of them has ended
 and the core's initialization is done, which takes at most 2,000 ``clk``
 cycles after ``rst_n`` is released.
 
-Integration notes
------------------
+Integration
+-----------
 
-* The packet processor's tracking of control-word requests must be reset
-  with ``rst_n``: a request in flight at a core reset gets no response.
-* The chip bypasses the ``axi_clk`` divider in test; in functional
-  operation ``axi_clk`` must be ``clk`` divided by two with aligned rising
-  edges.
-* Port drivers are taken as BUFx2_ASAP7_75t_R and output loads as 4 fF.
+The rules for chip integration (the reset of the packet processor's request
+tracking, the ``axi_clk`` divider, port drivers and loads) are given in the
+integration notes.
