@@ -1,0 +1,121 @@
+# Floorplan, power grid, scan and placement of the slice and the top
+
+LAYOUT_THREADS ?= 6
+LAYOUT_PYTHON  ?= python3
+PICTURE_TOOL   ?= openroad
+
+# The platform bars SDF* and more in its own list, so the list is passed on
+# the command line: DFFHQx4 has no scan twin, and the scan flops stay sizable.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* ICG*
+
+ORFS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+            PLATFORM_DIR=$(PLATFORM_DIR)
+
+# Slice
+SLICE_CONFIG   := $(abspath flow/oam_slice/config.mk)
+SLICE_LAYOUT   := $(BUILD)/oam_slice/layout
+SLICE_RESULTS  := $(SLICE_LAYOUT)/results/asap7/oam_slice/base
+SLICE_NETLIST  ?= $(BUILD)/oam_slice/synth/oam_slice.v
+SLICE_ABSTRACT := $(BUILD)/oam_slice/abstract
+SLICE_SYNTH_FLOW = $(ORFS_FLOW) DESIGN_CONFIG=$(SLICE_CONFIG) SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST))
+SLICE_FLOW       = $(SLICE_SYNTH_FLOW) \
+                   -o $(abspath $(SLICE_RESULTS))/1_2_yosys.v -o $(abspath $(SLICE_RESULTS))/1_2_yosys.sdc
+
+SLICE_PLACE_TARGET := place-slice
+SLICE_PLACED_ODB   := $(SLICE_RESULTS)/3_place.odb
+SLICE_LAYOUT_LOGS  := $(SLICE_LAYOUT)/logs/asap7/oam_slice/base
+
+.PHONY: outline-slice floorplan-slice place-slice abstract-slice picture-slice \
+        outline-top floorplan-top place-top picture-top check-floorplan check-floorplan-top \
+        check-floorplan-cases
+
+# The outline follows the netlist's area, at the utilization and height that
+# the slice's settings give. A new outline redoes the floorplan.
+slice_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/oam_slice/config.mk)
+
+$(SLICE_LAYOUT)/outline.mk: $(SLICE_NETLIST) flow/oam_slice/outline.py flow/oam_slice/config.mk | $(PLATFORM)
+	@mkdir -p $(@D)
+	$(LAYOUT_PYTHON) flow/oam_slice/outline.py --netlist $< \
+	    --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	    --utilization $(call slice_setting,SLICE_UTILIZATION) --core-rows $(call slice_setting,SLICE_CORE_ROWS) \
+	    --margin $(call slice_setting,SLICE_CORE_MARGIN) --channel-min $(call slice_setting,SLICE_CHANNEL_MIN) \
+	    --output $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(SLICE_RESULTS)/2_*; fi
+
+outline-slice: $(SLICE_LAYOUT)/outline.mk
+
+# The slice's results keep the netlist's date, so a new netlist redoes them all.
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) constraints/oam_slice.sdc
+	rm -f $(SLICE_RESULTS)/1_*
+	$(SLICE_SYNTH_FLOW) synth
+
+floorplan-slice: $(SLICE_LAYOUT)/outline.mk $(SLICE_RESULTS)/1_synth.odb
+	$(SLICE_FLOW) floorplan
+
+place-slice: floorplan-slice
+	$(SLICE_FLOW) place
+
+# Views for the top, one corner a session, from the SDC without its driving
+# cell, which the views would otherwise count into every arc.
+$(SLICE_ABSTRACT)/oam_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/oam_slice/abstract.tcl
+	@mkdir -p $(SLICE_ABSTRACT)
+	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/oam_slice/abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow \
+	    CORNERS= CORNER=WC ABSTRACT_CORNER=slow ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) SDC_VIEWS=1
+	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/oam_slice/abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast \
+	    CORNERS= CORNER=BC ABSTRACT_CORNER=fast ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) SDC_VIEWS=1
+
+abstract-slice: $(SLICE_ABSTRACT)/oam_slice.lef
+
+picture-slice: $(SLICE_RESULTS)/3_place.def
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=runs/oam_slice_place.png PICTURE_WIDTH=560 \
+	    LEFS='$(PLATFORM_DIR)/lef/fakeram7_256x32.lef' \
+	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
+
+# Top
+TOP_CONFIG   := $(abspath flow/nightjar_oam/config.mk)
+TOP_LAYOUT   := $(BUILD)/nightjar_oam/layout
+TOP_RESULTS  := $(TOP_LAYOUT)/results/asap7/nightjar_oam/base
+TOP_NETLIST  ?= $(BUILD)/nightjar_oam/synth/nightjar_oam.v
+TOP_SYNTH_FLOW = $(ORFS_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+                 SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT))
+TOP_FLOW       = $(TOP_SYNTH_FLOW) \
+                 -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
+
+$(TOP_LAYOUT)/outline.mk: $(SLICE_ABSTRACT)/oam_slice.lef flow/nightjar_oam/outline.py
+	@mkdir -p $(@D)
+	$(LAYOUT_PYTHON) flow/nightjar_oam/outline.py --slice-lef $< --output $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(TOP_RESULTS)/2_*; fi
+
+outline-top: $(TOP_LAYOUT)/outline.mk
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/nightjar_oam.sdc $(SLICE_ABSTRACT)/oam_slice.lef
+	rm -f $(TOP_RESULTS)/1_*
+	$(TOP_SYNTH_FLOW) synth
+
+floorplan-top: $(TOP_LAYOUT)/outline.mk $(TOP_RESULTS)/1_synth.odb
+	$(TOP_FLOW) floorplan
+
+place-top: floorplan-top
+	$(TOP_FLOW) place
+
+picture-top: $(TOP_RESULTS)/3_place.def
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=runs/nightjar_oam_place.png PICTURE_WIDTH=1600 \
+	    LEFS='$(abspath $(SLICE_ABSTRACT))/oam_slice.lef' \
+	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
+
+# Floorplan and scan targets of the placed levels
+# The check first shows that it fails on each bad case.
+check-floorplan: check-floorplan-cases $(SLICE_RESULTS)/3_place.def
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level slice --platform $(PLATFORM_DIR) \
+	    --config flow/oam_slice/config.mk --start $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def \
+	    --pending signoff/pending
+
+check-floorplan-top: $(TOP_RESULTS)/3_place.def
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level top --platform $(PLATFORM_DIR) \
+	    --config flow/nightjar_oam/config.mk --lef $(SLICE_ABSTRACT)/oam_slice.lef \
+	    --start $(TOP_RESULTS)/2_floorplan.def --placed $(TOP_RESULTS)/3_place.def --pending signoff/pending
+
+check-floorplan-cases: | $(PLATFORM)
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py --cases tests/cases/floorplan --platform $(PLATFORM_DIR)

@@ -1,0 +1,65 @@
+# Layout settings of the top
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = nightjar_oam
+export DESIGN_NICKNAME = nightjar_oam
+export PLATFORM        = asap7
+export PLATFORM_DIR   ?= $(PROJECT_DIR)/build/platform/asap7
+export WORK_HOME      ?= $(PROJECT_DIR)/build/nightjar_oam/layout
+export FLOW_DIR        = $(PROJECT_DIR)/flow
+
+# Inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/nightjar_oam/synth/nightjar_oam.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/nightjar_oam.sdc
+SLICE_ABSTRACT             ?= $(PROJECT_DIR)/build/oam_slice/abstract
+
+export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/oam_slice.lef
+
+# Libraries and corners
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/oam_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/oam_slice_fast.lib
+
+# Floorplan
+# The outline file is derived from the slice's abstract by outline.py.
+TOP_OUTLINE ?= $(WORK_HOME)/outline.mk
+-include $(TOP_OUTLINE)
+
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan/swap_flops.tcl
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/oam_slice/post_pdn.tcl
+
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 0.54
+export TOP_PIN_PITCH       = 0.144
+
+# Routing layers: M8 and M9 carry power only.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# Placement
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan/stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/oam_slice/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/oam_slice/post_detail_place.tcl
+export SKIP_REPORT_METRICS           = 1
+
+# Scan: two chains in clk, one in each other domain
+export SCAN_CHAINS        = clk:32 clk:33 axi_clk:34 alarm_clk:35
+export SCAN_SYNC_PATTERNS = *u_sync_* u_*_reset
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the grid analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

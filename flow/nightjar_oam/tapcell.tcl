@@ -1,0 +1,11 @@
+# Taps and end caps of the top
+
+# Rows stop a halo short of every slice. Rows under 14 um are dropped, which
+# takes the channels between the slices: they are too short for a tap.
+tapcell \
+  -distance 20 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14

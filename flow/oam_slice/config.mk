@@ -1,0 +1,74 @@
+# Layout settings of the hardened slice
+
+SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR    := $(abspath $(SLICE_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = oam_slice
+export DESIGN_NICKNAME = oam_slice
+export PLATFORM        = asap7
+export PLATFORM_DIR   ?= $(PROJECT_DIR)/build/platform/asap7
+export WORK_HOME      ?= $(PROJECT_DIR)/build/oam_slice/layout
+export FLOW_DIR        = $(PROJECT_DIR)/flow
+
+# Inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/oam_slice/synth/oam_slice.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/oam_slice.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Libraries and corners
+# The first threshold voltage named gives the flops, taps and clock buffers.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The outline file is derived from the netlist by outline.py.
+SLICE_OUTLINE ?= $(WORK_HOME)/outline.mk
+-include $(SLICE_OUTLINE)
+
+export SLICE_UTILIZATION   = 52
+export SLICE_CORE_ROWS     = 542
+export SLICE_CORE_MARGIN   = 1.08
+
+export FOOTPRINT_TCL       = $(SLICE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan/swap_flops.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(SLICE_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(SLICE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(SLICE_FLOW_DIR)/post_pdn.tcl
+
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export SLICE_PIN_PITCH     = 0.144
+# A channel under 18.5 um leaves rows under 14 um between the halos, and
+# those get no taps.
+export SLICE_CHANNEL_MIN   = 18.5
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# Placement
+export PLACE_DENSITY                 = 0.55
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan/stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(SLICE_FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(SLICE_FLOW_DIR)/post_detail_place.tcl
+export SKIP_REPORT_METRICS           = 1
+
+# Scan
+export SCAN_CHAINS        = clk:0 clk:1 clk:2 clk:3
+export SCAN_SYNC_PATTERNS = *u_sync_* u_*_reset
+
+# Abstract
+# The top starts from the placed slice until the slice is routed.
+export ABSTRACT_SOURCE ?= 3_place

@@ -1,0 +1,39 @@
+# Macro columns and channels of the slice, from the core and the macros
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+
+set ram_master [[ord::get_db] findMaster fakeram7_256x32]
+set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
+set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
+
+# Memories: rx_state, tx_state and one per counter, two banks each
+set rams {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "fakeram7_256x32" } {
+    lappend rams $inst
+  }
+}
+set counter_memories [expr { [llength $rams] / 2 - 2 }]
+if { [llength $rams] % 2 != 0 || $counter_memories < 1 } {
+  error "Expected rx_state, tx_state and counter memories of two banks, found [llength $rams] macros."
+}
+
+# Three pairs of columns for six counters: the counters fill pairs of up to
+# three rows, with the state pair in the middle.
+set counter_pairs [expr { ($counter_memories + 2) / 3 }]
+set pairs [expr { $counter_pairs + 1 }]
+set centre_pair [expr { $counter_pairs / 2 }]
+set channel [expr { ($core_x1 - $core_x0 - 2 * $pairs * $ram_width) / $pairs }]
+if { $channel < $::env(SLICE_CHANNEL_MIN) } {
+  error "Channel of [format %.2f $channel] um is below $::env(SLICE_CHANNEL_MIN) um; the core is too narrow."
+}
+
+# West edge of pair k, and the centre channel
+set pair_pitch [expr { 2 * $ram_width + $channel }]
+set centre_x0 [expr { $core_x0 + $centre_pair * $pair_pitch + $ram_width }]
+set centre_x1 [expr { $centre_x0 + $channel }]
