@@ -1,0 +1,58 @@
+# Tool commands, included by the root Makefile
+
+SYNTH ?= gatesyn
+PNR   ?= laypnr
+SIM   ?= poppy
+EQUIV ?= eqcheck
+
+TOOL_THREADS ?= 4
+
+# The flow runs on the router's OpenROAD command line.
+export OPENROAD_EXE ?= $(shell command -v $(PNR))
+
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(TOOL_THREADS)
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version | head -1)
+
+# Synthesis of one level
+# $(1) top, $(2) sources, $(3) SDC, $(4) black boxes, $(5) their slow views,
+# into the target's folder.
+define synthesize
+	rm -rf $@ $(@D)/stages $(@D)/*.txt
+	env TOP=$(1) SOURCES='$(2)' SDC=$(3) BLACKBOXES='$(4)' BLOCK_LIBS='$(5)' OUT=$(@D) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(TOOL_THREADS) \
+	    $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	    || { tail -40 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(@D)/synth.log
+endef
+
+EQUIV_DIR   = $(BUILD)/eqcheck
+EQUIV_FILES = tools/eqcheck/oam_slice.yml tools/eqcheck/drop_ports.py tools/tools.mk
+
+.PHONY: eqcheck-slice
+eqcheck-slice: equiv-slice
+
+# Libraries as synthesis reads them
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+               $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Equivalence of a netlist with the RTL
+# $(1) top, $(2) sources, $(3) netlist, $(4) synthesis stages, $(5) the job's
+# folder. The checker refuses links and inputs in its own folder, so it runs in
+# the real folder with its inputs one level down. Scan outputs come off both
+# sides, and scan_en is held low, as the job says.
+define equivalence
+	rm -rf $(5) && mkdir -p $(5)/in/lib
+	cp $(EQUIV_LIBS) $(5)/in/lib/
+	$(SYNTH) ref --threads $(TOOL_THREADS) --top $(1) \
+	    $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(5)/in/ref.findings -o $(5)/in/ref.v $(2) \
+	    > $(5)/ref.log 2>&1 || { cat $(5)/ref.log; exit 1; }
+	$(PYTHON) tools/eqcheck/drop_ports.py --top $(1) --port scan_out $(3) > $(5)/in/net.v
+	cp -r $(4) $(5)/in/stages
+	sed -e 's/@TOP@/$(1)/' -e 's|@LIBS@|$(foreach lib,$(notdir $(EQUIV_LIBS)),in/lib/$(lib),)|' \
+	    -e 's/,]/]/' tools/eqcheck/$(1).yml > $(5)/job.yml
+	cd $$(realpath $(5)); status=0; $(EQUIV) --config job.yml > run.log 2>&1 || status=$$?; \
+	    tail -20 run.log; exit $$status
+endef
