@@ -1,0 +1,174 @@
+# Nightjar-OAM
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+BUILD     := build
+PYTHON    ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := $(abspath $(BUILD)/platform/asap7)
+PLATFORM     := $(PLATFORM_DIR)/withdrawn.txt
+
+include tools/tools.mk
+-include model/model.mk
+-include $(sort $(wildcard flow/*.mk))
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_SOURCES := $(call design_files,designs/oam_slice.json)
+TOP_SOURCES   := $(call design_files,design.json)
+
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+.PHONY: help tech check-withdrawn synth-slice synth-top equiv-slice equiv-slice-placed \
+        check-placed-slice test ci signoff-bench signoff-early signoff FORCE
+
+help:
+	@echo 'make tech | check-withdrawn | synth-slice | synth-top | equiv-slice | test | ci | signoff-early | signoff'
+
+# Stage keys
+# A key holds the hash of a stage's inputs and settings. It is rewritten only
+# when that hash changes, so a stage is redone when its inputs change in
+# content, whatever their dates.
+define write-key
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Technology set-up
+$(BUILD)/tech/platform.key: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum flow/tech/make_platform.py; cd $(KIT_PLATFORM) && find . -type f -print0 | sort -z | xargs -0 sha256sum; } \
+	    | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(PLATFORM): $(BUILD)/tech/platform.key
+	$(PYTHON) flow/tech/make_platform.py --source $(KIT_PLATFORM) --dest $(PLATFORM_DIR) --record $@
+
+tech: $(PLATFORM)
+
+# The withdrawn shape must fail to link, and a released one must link.
+LINK_CHECK = env PLATFORM_DIR=$(1) NETLIST=tests/cases/$(2).v TOP=$(2) $(PNR_RUN) flow/tech/link_check.tcl
+
+check-withdrawn: $(PLATFORM)
+	@mkdir -p $(BUILD)/tech
+	$(call LINK_CHECK,$(PLATFORM_DIR),released_shape) > $(BUILD)/tech/released_shape.log 2>&1 \
+	    || { cat $(BUILD)/tech/released_shape.log; exit 1; }
+	@grep -h '^LINK PASS' $(BUILD)/tech/released_shape.log
+	@if $(call LINK_CHECK,$(PLATFORM_DIR),withdrawn_shape) > $(BUILD)/tech/withdrawn_shape.log 2>&1; then \
+	    echo 'check-withdrawn: fakeram_256x64 linked against the run-time platform'; exit 1; fi
+	@grep -q 'LINK FAIL withdrawn_shape' $(BUILD)/tech/withdrawn_shape.log \
+	    && grep -q 'master fakeram_256x64 not found' $(BUILD)/tech/withdrawn_shape.log \
+	    || { cat $(BUILD)/tech/withdrawn_shape.log; echo 'check-withdrawn: failed for another reason'; exit 1; }
+	@grep -h '^LINK FAIL\|fakeram_256x64 not found' $(BUILD)/tech/withdrawn_shape.log
+	@echo 'check-withdrawn: PASS (the withdrawn shape fails to link, as it must)'
+
+# Synthesis
+SLICE_SYNTH := $(BUILD)/oam_slice/synth
+TOP_SYNTH   := $(BUILD)/nightjar_oam/synth
+
+$(SLICE_SYNTH)/inputs.key: FORCE $(PLATFORM)
+	$(call write-key,$(SLICE_SOURCES) tools/synth.tcl tools/tools.mk constraints/oam_slice.sdc $(SDC_HELPER) \
+	    $(BUILD)/tech/platform.key,$(TOOL_VERSIONS) $(TOOL_THREADS) $(SLICE_SOURCES))
+
+$(SLICE_SYNTH)/oam_slice.v: $(SLICE_SYNTH)/inputs.key
+	$(call synthesize,oam_slice,$(SLICE_SOURCES),constraints/oam_slice.sdc,)
+
+synth-slice: $(SLICE_SYNTH)/oam_slice.v
+
+# The top takes the slice as a black box, timed by the slice's slow view once
+# its layout has written one.
+SLICE_SLOW_LIB ?= $(BUILD)/oam_slice/abstract/oam_slice_slow.lib
+TOP_BLOCK_LIBS := $(wildcard $(SLICE_SLOW_LIB))
+
+$(TOP_SYNTH)/inputs.key: FORCE $(PLATFORM)
+	$(call write-key,$(TOP_SOURCES) tools/synth.tcl tools/tools.mk constraints/nightjar_oam.sdc $(SDC_HELPER) \
+	    $(BUILD)/tech/platform.key $(TOP_BLOCK_LIBS),$(TOOL_VERSIONS) $(TOOL_THREADS) $(TOP_SOURCES) $(TOP_BLOCK_LIBS))
+
+$(TOP_SYNTH)/nightjar_oam.v: $(TOP_SYNTH)/inputs.key
+	$(call synthesize,nightjar_oam,$(TOP_SOURCES),constraints/nightjar_oam.sdc,oam_slice,$(TOP_BLOCK_LIBS))
+
+synth-top: $(TOP_SYNTH)/nightjar_oam.v
+
+# Equivalence of the slice with its RTL
+EQUIV_INPUTS := $(SLICE_SOURCES) $(EQUIV_FILES)
+
+$(EQUIV_DIR)/oam_slice.key: FORCE $(SLICE_SYNTH)/oam_slice.v
+	$(call write-key,$(SLICE_SYNTH)/oam_slice.v $(EQUIV_INPUTS),$(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/oam_slice.pass: $(EQUIV_DIR)/oam_slice.key
+	$(call equivalence,oam_slice,$(SLICE_SOURCES),$(SLICE_SYNTH)/oam_slice.v,$(SLICE_SYNTH)/stages,$(EQUIV_DIR)/oam_slice)
+	cp $< $@
+
+equiv-slice: $(EQUIV_DIR)/oam_slice.pass
+
+# The slice through global placement
+# The layout's own make include names the target and its database.
+SLICE_PLACE_TARGET ?= place-slice
+SLICE_PLACED_ODB   ?= $(BUILD)/oam_slice/layout/results/asap7/oam_slice/base/3_3_place_gp.odb
+SLICE_LAYOUT_LOGS  ?= $(BUILD)/oam_slice/layout/logs/asap7/oam_slice/base
+PLACED             := $(BUILD)/signoff/placed
+
+# Netlist and DEF of the placed slice, for equivalence and the early sign-off
+$(PLACED)/oam_slice.key: FORCE $(SLICE_PLACED_ODB)
+	$(call write-key,$(SLICE_PLACED_ODB) .ci/write_placed.tcl,$(TOOL_VERSIONS))
+
+$(PLACED)/oam_slice.def: $(PLACED)/oam_slice.key
+	env ODB=$(SLICE_PLACED_ODB) DEF=$@ NETLIST=$(PLACED)/oam_slice.v $(PNR_RUN) .ci/write_placed.tcl \
+	    > $(PLACED)/write.log 2>&1 || { cat $(PLACED)/write.log; exit 1; }
+
+# An unconstrained endpoint, an SDC line that matches nothing, a misplaced macro
+# or an unconnected supply pin fails the placed slice.
+check-placed-slice: $(PLACED)/oam_slice.def
+	env ODB=$(SLICE_PLACED_ODB) SDC=constraints/oam_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) .ci/placed_checks.tcl > $(PLACED)/checks.log 2>&1 || { cat $(PLACED)/checks.log; exit 1; }
+	@if sed -n '/^SDC BEGIN/,/^SDC END/p' $(PLACED)/checks.log | grep 'not found\|ERROR'; then \
+	    echo 'check-placed-slice: the SDC names objects that the placed slice lacks'; exit 1; fi
+	@ls $(SLICE_LAYOUT_LOGS)/*.log > /dev/null
+	@if grep -h 'STA-[0-9]*\].* not found' $(SLICE_LAYOUT_LOGS)/*.log; then \
+	    echo 'check-placed-slice: the flow read an SDC line that matches nothing'; exit 1; fi
+	@grep -h '^PLACED CHECKS' $(PLACED)/checks.log
+
+$(EQUIV_DIR)/oam_slice_placed.key: FORCE $(PLACED)/oam_slice.def
+	$(call write-key,$(PLACED)/oam_slice.v $(EQUIV_INPUTS),$(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/oam_slice_placed.pass: $(EQUIV_DIR)/oam_slice_placed.key
+	$(call equivalence,oam_slice,$(SLICE_SOURCES),$(PLACED)/oam_slice.v,$(SLICE_SYNTH)/stages,$(EQUIV_DIR)/oam_slice_placed)
+	cp $< $@
+
+equiv-slice-placed: $(EQUIV_DIR)/oam_slice_placed.pass
+
+# Sign-off
+signoff-bench:
+	signoff run signoff/oam_slice.toml --only lock,design,bench
+	signoff run signoff/nightjar_oam.toml --only lock,design,bench
+
+signoff-early: $(PLACED)/oam_slice.def $(TOP_SYNTH)/nightjar_oam.v
+	signoff run signoff/oam_slice.toml --early $(PLACED)/oam_slice.def
+	signoff run signoff/nightjar_oam.toml --early $(TOP_SYNTH)/nightjar_oam.v
+
+# Whole sign-off of every level, the slice first. It needs both routed layouts,
+# which no make target builds yet.
+signoff:
+	signoff run signoff/oam_slice.toml
+	signoff run signoff/nightjar_oam.toml
+
+# Tests
+test: check-withdrawn
+	$(PYTHON) -m pytest -p no:cacheprovider tests -q
+
+# Continuous integration
+FLOORPLAN_CHECK_TARGET ?= check-floorplan
+
+ci: signoff-bench test synth-slice synth-top
+	$(MAKE) $(SLICE_PLACE_TARGET)
+	$(MAKE) check-placed-slice equiv-slice-placed signoff-early
+	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+
+FORCE:

@@ -1,0 +1,69 @@
+include = "signoff/nightjar_oam.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/nightjar_oam/synth/nightjar_oam.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nightjar_oam.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nightjar_oam.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "oam_slice"
+lef = "build/oam_slice/abstract/oam_slice.lef"
+gds = "build/oam_slice/layout/results/asap7/oam_slice/base/6_final.gds"
+lib = { slow = "build/oam_slice/abstract/oam_slice_slow.lib", typical = "build/oam_slice/abstract/oam_slice_typical.lib", fast = "build/oam_slice/abstract/oam_slice_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n", "alarm_rst_n"]
+reason = "each reset is asserted asynchronously into a synchronizer of its own domain, with no asynchronous clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_alarm_cdc.wr_gray*", "u_alarm_cdc.rd_gray*", "u_alarm_cdc.drop_gray*"]
+reason = "Gray-coded FIFO pointers and drop count, one bit changing per edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_alarm_cdc.xrst_q*", "u_alarm_cdc.read_rst_q*", "u_alarm_cdc.u_sync_xrst.q*", "u_alarm_reset.rst_n*"]
+reason = "levels of the crossing's reset handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_alarm_cdc.mem*"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Port budgets that the specification leaves to the implementation
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.222]
+output_ns = [0.0, 0.222]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

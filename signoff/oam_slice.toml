@@ -1,0 +1,67 @@
+include = "signoff/oam_slice.limits.toml"
+design = "designs/oam_slice.json"
+
+[files]
+synth = "build/oam_slice/synth/oam_slice.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oam_slice.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oam_slice.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Port budgets: the packet and framer ports take the specification's, and the
+# ports of the top's pipelines 0.45 of the period on each side.
+[[timing.port]]
+name = "pkt_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "fr_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.222]
+output_ns = [0.0, 0.222]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

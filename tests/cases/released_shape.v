@@ -1,0 +1,20 @@
+// The same wrapper on the released 256x32 shape, which must link
+module released_shape (
+  input         clk,
+  input         ce,
+  input         we,
+  input  [7:0]  addr,
+  input  [31:0] wdata,
+  output [31:0] rdata
+);
+
+  fakeram7_256x32 u_ram (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
