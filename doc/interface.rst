@@ -436,6 +436,16 @@ stage. The outputs stay low until both stages are high again, so no
 transfer completes at an edge at which the logic behind it is still in
 reset.
 
+The core reset reaches the slices through the reset pipeline along the
+south strip, so the force at the packet and framer ports of slice ``s``
+begins some edges after ``rst_n`` falls. Every valid and ready output of
+those ports is low from the 12th rising edge of ``clk`` after ``rst_n``
+falls at the latest, and stays low until the core is ready again. A
+transfer that completes before the force begins is taken by logic that is
+not yet in reset, and is then discarded by the reset like any other
+transfer in flight. At the AXI port the force begins at the second rising
+edge of ``axi_clk`` after ``axi_rst_n`` falls.
+
 ============= ============ ===============================================================
 Reset         Minimum      What a reset of this domain alone does
 ============= ============ ===============================================================
