@@ -44,6 +44,11 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   # Scan shift holds both test inputs high
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # test_mode only holds the valid and ready outputs low and the SRAM enables
+  # off, and no shift path passes it, so the flow times the functional value
+  # and keeps its repair for real paths.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drivers and loads
@@ -101,7 +106,10 @@ set_output_delay {*}$axi_edge -min 0 $host_out
 # Scan
 # Chains 0 to 33 shift on clk, chain 34 on axi_clk and chain 35 on alarm_clk.
 # In functional timing the tester still gets a fifth of the period.
-set_input_delay {*}$clk_edge -max [budget 222] [get_ports scan_en]
+# scan_en changes only between shift and capture, and the tester gives it a
+# whole period of its slow clock, so in the flow it arrives with the edge.
+set scan_enable_budget [expr {$mode eq "flow" ? 0 : [budget 222]}]
+set_input_delay {*}$clk_edge -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
 foreach {first last edge} [list 0 33 $clk_edge 34 34 $axi_edge 35 35 $alarm_edge] {
   set chain_in {}

@@ -40,7 +40,8 @@ $(SLICE_LAYOUT)/outline.mk: $(SLICE_NETLIST) flow/oam_slice/outline.py flow/oam_
 	    --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 	    --utilization $(call slice_setting,SLICE_UTILIZATION) --core-rows $(call slice_setting,SLICE_CORE_ROWS) \
-	    --margin $(call slice_setting,SLICE_CORE_MARGIN) --channel-min $(call slice_setting,SLICE_CHANNEL_MIN) \
+	    --margin $(call slice_setting,SLICE_CORE_MARGIN) --halo $(call slice_setting,MACRO_ROWS_HALO_X) \
+	    --channel-min $(call slice_setting,SLICE_CHANNEL_MIN) --widening $(call slice_setting,SLICE_CENTRE_WIDENING) \
 	    --output $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(SLICE_RESULTS)/2_*; fi
 
@@ -100,9 +101,16 @@ floorplan-top: $(TOP_LAYOUT)/outline.mk $(TOP_RESULTS)/1_synth.odb
 place-top: floorplan-top
 	$(TOP_FLOW) place
 
+# The whole top, and its west end (column, strip and first slices) at a
+# scale where the cells show
+TOP_WEST_PICTURE ?= runs/nightjar_oam_west.png
+
 picture-top: $(TOP_RESULTS)/3_place.def
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=runs/nightjar_oam_place.png PICTURE_WIDTH=1600 \
 	    LEFS='$(abspath $(SLICE_ABSTRACT))/oam_slice.lef' \
+	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$(TOP_WEST_PICTURE) PICTURE_WIDTH=1200 \
+	    PICTURE_AREA='0 0 240 164.16' LEFS='$(abspath $(SLICE_ABSTRACT))/oam_slice.lef' \
 	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
 
 # Floorplan and scan targets of the placed levels
@@ -119,3 +127,10 @@ check-floorplan-top: $(TOP_RESULTS)/3_place.def
 
 check-floorplan-cases: | $(PLATFORM)
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --cases tests/cases/floorplan --platform $(PLATFORM_DIR)
+
+# Global route of a placed level, for its congestion report only
+congestion-slice: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/oam_slice/congestion.tcl) RUN_LOG_NAME_STEM=congestion
+
+congestion-top: $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/oam_slice/congestion.tcl) RUN_LOG_NAME_STEM=congestion

@@ -1,3 +1,5 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 slice_place_01,detailed placement,0.088,0.000,,0,,16038
 top_place_01,detailed placement,-0.170,-1.361,,386,,157720
+slice_place_02,detailed placement,0.103,0.000,,0,,13600
+top_place_02,detailed placement,-0.146,-1.135,,0,,136161

@@ -12,6 +12,7 @@ import sys
 UTILIZATION_TOLERANCE = 1.0   # percentage points around the slice's target
 CHANNEL_LIMIT = 12.0          # um between slices
 SLVT_LIMIT = 32.0             # percent of cells
+TAP_LIMIT = 30.0              # um from a point of a row to a tap centre in it, the kit's rule
 TAP_CELLS = ("TAPCELL", "FILLER", "DECAP")
 EXPECTED_TOP_LAYER = {"slice": "M6", "top": "M7"}
 SLICES = 8
@@ -196,7 +197,7 @@ def nearest_edge(design, x, y):
     return min(distances, key=distances.get)
 
 
-KEYS = {"utilization": "utilization", "keep-outs": "keepouts", "orientation": "orientation",
+KEYS = {"utilization": "utilization", "keep-outs": "keepouts", "taps": "taps", "orientation": "orientation",
         "pin sides": "pins", "routing layers": "layers", "channels": "channels",
         "SLVT share": "slvt", "scan chains": "chains"}
 
@@ -283,6 +284,50 @@ def check_keepouts(report, start, placed, masters, settings):
                  f"{cells} cells and {len(start['rows'])} rows clear of {len(keepouts)} blocks by {halo_x} x {halo_y} um")
 
 
+def check_taps(report, placed, masters):
+    """Every point of every row piece lies within TAP_LIMIT of a tap in that piece.
+
+    A tap serves both wells of its own row, so a cell on a covered row piece
+    is served on both of its wells. Taps in the rows above and below are not
+    counted, which is stricter than the rule."""
+    rows = row_boxes(placed)
+    if not rows:
+        raise CheckError("the placed DEF has no rows")
+    centres = {}
+    for component in placed["components"].values():
+        if masters[component["master"]]["class"] == "CORE WELLTAP" and component["placed"]:
+            box = component_box(component, masters)
+            centres.setdefault(round(box[1] * 1000), []).append((box[0] + box[2]) / 2)
+    problems = []
+    worst = 0.0
+    pieces = {}
+    for row in rows:
+        key = round(row[1] * 1000)
+        pieces.setdefault(key, []).append(row)
+        inside = sorted(x for x in centres.get(key, []) if row[0] <= x <= row[2])
+        where = f"row piece at y {row[1]:.3f} from x {row[0]:.3f} to {row[2]:.3f}"
+        if not inside:
+            problems.append(f"{where} has no tap")
+            continue
+        gaps = [(right - left) / 2 for left, right in zip(inside, inside[1:])]
+        far = max([inside[0] - row[0], row[2] - inside[-1]] + gaps)
+        worst = max(worst, far)
+        if far > TAP_LIMIT:
+            problems.append(f"{where} has a point {far:.1f} um from its nearest tap, limit {TAP_LIMIT:.0f} um")
+    cells = 0
+    for name, component in placed["components"].items():
+        master = masters[component["master"]]
+        if is_block(master) or master["class"] == "CORE WELLTAP" or not component["placed"]:
+            continue
+        cells += 1
+        box = component_box(component, masters)
+        centre = (box[0] + box[2]) / 2
+        if not any(row[0] <= centre <= row[2] for row in pieces.get(round(box[1] * 1000), [])):
+            problems.append(f"cell {plain(name)} stands on no row piece, so no tap serves it")
+    report.check("taps", problems, f"{len(rows)} row pieces and {cells} cells within {worst:.1f} um "
+                 f"of a tap in their row, limit {TAP_LIMIT:.0f} um")
+
+
 def pin_edge_x(component, master):
     """x of the macro side that carries its signal pins, and the direction it faces."""
     xs = [rect[0] for pin in master["pins"].values() if pin["direction"] != "INOUT" for rect in pin["rects"]]
@@ -328,15 +373,15 @@ def check_orientation(report, level, start, placed, masters, settings):
 
 def slice_pin_rules(placed, masters):
     """Edge and x range for each slice pin."""
-    channel = None
+    pair = None
     tx = sorted((c for n, c in placed["components"].items()
                  if "tx_state" in n and is_block(masters[c["master"]])), key=lambda c: c["x"])
     if len(tx) == 2:
-        channel = (component_box(tx[0], masters)[2], component_box(tx[1], masters)[0])
+        pair = (component_box(tx[0], masters)[0], component_box(tx[1], masters)[2])
     rules = {}
     for name in placed["pins"]:
         if name.startswith("pkt_"):
-            rules[name] = ("north", channel, "over the centre channel")
+            rules[name] = ("north", pair, "over the centre pair")
         else:
             rules[name] = ("south", None, "")
     return rules
@@ -395,7 +440,7 @@ def check_pins(report, level, placed, masters):
         elif span is not None and not span[0] <= pin["x"] <= span[1]:
             problems.append(f"{name} at x {pin['x']:.3f} is not {where} ({span[0]:.3f} to {span[1]:.3f})")
         elif span is None and where:
-            problems.append(f"{name} cannot be placed {where}: no such channel")
+            problems.append(f"{name} cannot be placed {where}: no such pair")
     report.check("pin sides", problems, f"{len(placed['pins'])} pins on their edges")
 
 
@@ -670,6 +715,7 @@ def run(level, platform, config, start_path, placed_path, extra_lefs, quiet=Fals
     if level == "slice":
         check_utilization(report, start, masters, settings)
     check_keepouts(report, start, placed, masters, settings)
+    check_taps(report, placed, masters)
     check_orientation(report, level, start, placed, masters, settings)
     check_pins(report, level, placed, masters)
     check_layers(report, level, placed, settings)

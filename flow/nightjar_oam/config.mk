@@ -33,12 +33,13 @@ export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan/swap_flops.tcl
 export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/oam_slice/post_pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/post_pdn.tcl
 
 export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 0.54
 export TOP_PIN_PITCH       = 0.144
+export TOP_COLUMN_LANE     = 5
 
 # Routing layers: M8 and M9 carry power only.
 export MIN_ROUTING_LAYER     = M2

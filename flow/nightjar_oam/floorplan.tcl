@@ -26,18 +26,12 @@ foreach entry [lsort -dictionary -index 0 $slices] {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
   puts [format "Slice %-9s at %8.3f %7.3f" [$inst getName] $x $y]
 
-  # Top cells stay out of the channels between slices; repair buffers may
-  # still use them.
-  if { $previous_x1 ne "" } {
-    if { $x - $previous_x1 > 12.0 } {
-      error "Channel west of [$inst getName] is [expr { $x - $previous_x1 }] um, over 12 um."
-    }
-    set channel [odb::dbBlockage_create $block [ord::microns_to_dbu $previous_x1] [ord::microns_to_dbu $y] \
-      [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr { $y + $height }]]]
-    $channel setSoft
+  # The channels between slices get no rows, since the tap insertion drops
+  # pieces under 14 um, so the top places nothing there.
+  if { $previous_x1 ne "" && $x - $previous_x1 > 12.0 } {
+    error "Channel west of [$inst getName] is [expr { $x - $previous_x1 }] um, over 12 um."
   }
   set previous_x1 [expr { $x + $width }]
   set x [expr { $x + $width + $::env(TOP_CHANNEL) }]

@@ -41,13 +41,21 @@ export TAPCELL_TCL         = $(SLICE_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(SLICE_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(SLICE_FLOW_DIR)/post_pdn.tcl
 
-export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 2
-export MACRO_ROWS_HALO_Y   = 2
+# Halos: 1 um beside a macro keeps cell pins clear of the M4-to-M3 drops of
+# its edge pins (27 M3 tracks), and two rows below a macro keep the last
+# rails off its M1 and M2 obstruction.
+export MACRO_PLACE_HALO    = 1 0.54
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 0.54
 export SLICE_PIN_PITCH     = 0.144
-# A channel under 18.5 um leaves rows under 14 um between the halos, and
-# those get no taps.
-export SLICE_CHANNEL_MIN   = 18.5
+
+# Channels take the width that the utilization leaves. The centre one
+# carries the descriptor path and holds most of the logic, so it is 6 um
+# wider than the others. Side channels are kept to 10 um at least, which
+# binds only for a far smaller netlist, and the utilization check then
+# reports it.
+export SLICE_CENTRE_WIDENING = 6
+export SLICE_CHANNEL_MIN     = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2

@@ -28,12 +28,24 @@ if { [llength $rams] % 2 != 0 || $counter_memories < 1 } {
 set counter_pairs [expr { ($counter_memories + 2) / 3 }]
 set pairs [expr { $counter_pairs + 1 }]
 set centre_pair [expr { $counter_pairs / 2 }]
-set channel [expr { ($core_x1 - $core_x0 - 2 * $pairs * $ram_width) / $pairs }]
-if { $channel < $::env(SLICE_CHANNEL_MIN) } {
-  error "Channel of [format %.2f $channel] um is below $::env(SLICE_CHANNEL_MIN) um; the core is too narrow."
+
+# Side channels, and the centre one wider by SLICE_CENTRE_WIDENING
+set widening $::env(SLICE_CENTRE_WIDENING)
+set side_channel [expr { ($core_x1 - $core_x0 - 2 * $pairs * $ram_width - $widening) / $pairs }]
+if { $side_channel < $::env(SLICE_CHANNEL_MIN) } {
+  error "Side channel of [format %.2f $side_channel] um is below $::env(SLICE_CHANNEL_MIN) um; the core is too narrow."
 }
 
-# West edge of pair k, and the centre channel
-set pair_pitch [expr { 2 * $ram_width + $channel }]
-set centre_x0 [expr { $core_x0 + $centre_pair * $pair_pitch + $ram_width }]
+# Channel width and west edge of every pair, and the centre channel
+set channels {}
+set pair_x {}
+set x $core_x0
+for { set pair 0 } { $pair < $pairs } { incr pair } {
+  set width [expr { $pair == $centre_pair ? $side_channel + $widening : $side_channel }]
+  lappend channels $width
+  lappend pair_x $x
+  set x [expr { $x + 2 * $ram_width + $width }]
+}
+set channel [lindex $channels $centre_pair]
+set centre_x0 [expr { [lindex $pair_x $centre_pair] + $ram_width }]
 set centre_x1 [expr { $centre_x0 + $channel }]

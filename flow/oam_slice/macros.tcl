@@ -58,9 +58,9 @@ dict for {memory slot} $slots {
   if { [llength $banks] != 2 } {
     error "Memory $memory has [llength $banks] banks."
   }
-  set x [expr { $core_x0 + $pair * $pair_pitch }]
+  set x [lindex $pair_x $pair]
   set y [expr { $top_y - $row * $ram_height }]
-  foreach inst $banks orient {MY R0} left [list $x [expr { $x + $ram_width + $channel }]] {
+  foreach inst $banks orient {MY R0} left [list $x [expr { $x + $ram_width + [lindex $channels $pair] }]] {
     $inst setOrient $orient
     # A mirrored macro's origin is not its lower-left corner, so the location
     # is corrected by the box that the first one gives.

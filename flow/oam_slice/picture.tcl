@@ -9,7 +9,11 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -width $::env(PICTURE_WIDTH) \
+set area {}
+if { [info exists ::env(PICTURE_AREA)] } {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$area \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} -display_option {Tracks/Pref false} \
   $::env(PICTURE)

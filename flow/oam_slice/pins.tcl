@@ -61,22 +61,24 @@ set placed {}
 set spans [dict create north {} south {}]
 set pitch $::env(SLICE_PIN_PITCH)
 
-# North: descriptors and control words over the centre channel
+# North: descriptors and control words, centred on the centre channel. The
+# row may reach over the centre pair, since its wires come down on M5 and M6,
+# which the macros leave free.
 set north [ports_matching $block {pkt_desc_valid pkt_desc_ready pkt_desc_data* pkt_cwreq_valid pkt_cwreq_ready pkt_cwreq_data* pkt_cwrsp_valid pkt_cwrsp_word*}]
-set usable [expr { $channel - 2 * $::env(MACRO_ROWS_HALO_X) }]
+set usable [expr { $channel + 2 * $ram_width }]
 set north_pitch $pitch
 if { [llength $north] * $north_pitch > $usable } {
   set north_pitch [expr { floor($usable / [llength $north] / $track) * $track }]
 }
 if { $north_pitch < 2 * $track } {
-  error "[llength $north] north pins do not fit over a centre channel of [format %.2f $channel] um."
+  error "[llength $north] north pins do not fit over a centre pair of [format %.2f $usable] um."
 }
 place_pin_row $north [expr { ($centre_x0 + $centre_x1) / 2 }] north $north_pitch
 
 # South: commands and the clock below the centre channel, host requests below
 # the west channel, alarms, configuration and events below the east channel.
-set west_channel [expr { $core_x0 + $ram_width + $channel / 2 }]
-set east_channel [expr { $core_x0 + ($pairs - 1) * $pair_pitch + $ram_width + $channel / 2 }]
+set west_channel [expr { [lindex $pair_x 0] + $ram_width + [lindex $channels 0] / 2 }]
+set east_channel [expr { [lindex $pair_x end] + $ram_width + [lindex $channels end] / 2 }]
 set centre [expr { ($centre_x0 + $centre_x1) / 2 }]
 
 set commands [ports_matching $block {rst_pre_n rst_n fr_cmd_valid fr_cmd_ready fr_cmd_data*}]

@@ -1,11 +1,13 @@
 # Taps and end caps of the slice
 
-# Rows stop a halo short of every macro. Rows under 14 um are dropped, since
-# they are too short for a tap and their cells would miss the 30 um rule.
+# Rows stop a halo short of every macro, and every row piece gets an end cap,
+# which is the tap cell, at both ends.
+set tap_distance 20
 tapcell \
-  -distance 20 \
+  -distance $tap_distance \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
-  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
-  -row_min_width 14
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+source [file join [file dirname [info script]] fill_taps.tcl]

@@ -12,6 +12,7 @@ UNITS = 1000
 ROW = 0.27
 SITE = 0.054
 RAM_WIDTH, RAM_HEIGHT = 8.36, 42.0
+TAP_WIDTH = 0.108
 
 
 def um(value):
@@ -26,6 +27,16 @@ def rows(x0, x1, y0, y1):
         result.append((x0, y, int((x1 - x0) / SITE + 1e-9)))
         y += ROW
     return result
+
+
+def add_taps(design):
+    """End caps at both ends of every row piece, and taps between them at most 40 um apart."""
+    for index, (x, y, sites) in enumerate(design["rows"]):
+        x1 = x + sites * SITE - TAP_WIDTH
+        count = int((x1 - x) / 40.0) + 1
+        for step in range(count + 1):
+            left = x + round((x1 - x) * step / count / SITE) * SITE
+            design["components"][f"TAP_{index}_{step}"] = ["TAPCELL_ASAP7_75t_R", left, y, "N"]
 
 
 def slice_design():
@@ -74,6 +85,7 @@ def slice_design():
             "n100": [("_100_", "Y"), ("u_mapper.valid", "D")],
         },
     }
+    add_taps(design)
     config = {
         "SLICE_UTILIZATION": None,
         "MACRO_ROWS_HALO_X": "2",
@@ -156,6 +168,7 @@ def top_design():
     design["pins"]["scan_out[34]"] = ["OUTPUT", "M5", 15.036, "south"]
     design["nets"]["scan_in[34]"] = [("PIN", "scan_in[34]"), ("u_host_regs.enable", "SI")]
     design["nets"]["scan_out[34]"] = [("u_host_regs.enable", "QN"), ("PIN", "scan_out[34]")]
+    add_taps(design)
     config = {
         "MACRO_ROWS_HALO_X": "1",
         "MACRO_ROWS_HALO_Y": "0.54",
@@ -205,7 +218,7 @@ def slice_utilization(design):
             max(r[0] + r[2] * SITE for r in design["rows"]), max(r[1] for r in design["rows"]) + ROW)
     sizes = {"fakeram7_256x32": RAM_WIDTH * RAM_HEIGHT, "SDFHx1_ASAP7_75t_R": 1.35 * ROW,
              "BUFx2_ASAP7_75t_R": 0.324 * ROW, "INVx1_ASAP7_75t_R": 0.162 * ROW,
-             "NAND2x1_ASAP7_75t_L": 0.324 * ROW}
+             "NAND2x1_ASAP7_75t_L": 0.324 * ROW, "TAPCELL_ASAP7_75t_R": TAP_WIDTH * ROW}
     used = sum(sizes[master] for master, *_ in design["components"].values())
     return 100 * used / ((core[2] - core[0]) * (core[3] - core[1]))
 
@@ -250,10 +263,26 @@ def main():
                lambda d: d["components"][r"u_host.count\[0\]"].__setitem__(1, 10.26))
     slice_case("pin_side", "pkt_desc_valid is on the south edge",
                lambda d: d["pins"]["pkt_desc_valid"].__setitem__(3, "south"))
-    slice_case("pin_channel", "is not over the centre channel",
+    slice_case("pin_channel", "is not over the centre pair",
                lambda d: d["pins"]["pkt_desc_valid"].__setitem__(2, 50.004))
     slice_case("orientation", "faces no logic rows",
                lambda d: d["components"][r"u_tx_state.g_bank\[0\].u_macro"].__setitem__(3, "N"))
+
+    def channel_row_bare(design):
+        # The taps of one row piece between the banks are taken out.
+        row = next(index for index, (x, y, sites) in enumerate(design["rows"]) if x > 10.0)
+        for name in [name for name in design["components"] if name.startswith(f"TAP_{row}_")]:
+            del design["components"][name]
+    slice_case("tap_missing", "has no tap", channel_row_bare)
+
+    def sparse_taps(design):
+        # The band below the macros keeps its end caps only, 67.7 um apart.
+        for name in [name for name in design["components"] if name.startswith("TAP_")]:
+            index, step = (int(part) for part in name.split("_")[1:])
+            if design["rows"][index][0] < 2.0 and step not in (0, 2):
+                del design["components"][name]
+    slice_case("tap_distance", "um from its nearest tap, limit 30 um", sparse_taps)
+
     slice_case("routing_layer", "MAX_ROUTING_LAYER is M7", config_change={"MAX_ROUTING_LAYER": "M7"})
 
     def all_slvt(design):
