@@ -92,11 +92,10 @@ set_output_delay {*}$clk_edge -max [budget 500] $pipeline_out
 set_output_delay {*}$clk_edge -min 0 $pipeline_out
 
 # Resets from the top's reset pipeline
-# Both stages also gate every valid and ready output on its way out, so they
-# cross the slice within the cycle and meet the output budgets above. They get
-# 300 ps, and the last stage of the reset pipeline stands beside each slice.
+# The slice registers both stages on arrival, so they are pipeline ports like
+# the others and get the same 500 ps.
 set reset_in [get_ports {rst_n rst_pre_n}]
-set_input_delay {*}$clk_edge -max [budget 300] $reset_in
+set_input_delay {*}$clk_edge -max [budget 500] $reset_in
 set_input_delay {*}$clk_edge -min 0 $reset_in
 
 # Scan

@@ -152,8 +152,9 @@ Port                Dir   Width Meaning
 clk                 in    1     core clock
 rst_n               in    1     logic reset, synchronous, active low (third synchronizer stage,
                                 carried by the reset pipeline)
-rst_pre_n           in    1     second synchronizer stage, carried alongside; valid and ready
-                                outputs are low while either reset input is low
+rst_pre_n           in    1     second synchronizer stage, carried alongside; the slice
+                                registers both reset inputs once, and its valid and ready
+                                outputs are low while either local copy is low
 pkt_desc_valid      in    1
 pkt_desc_ready      out   1
 pkt_desc_data       in    64

@@ -41,7 +41,7 @@ output_ns = [0.0, 0.555]
 [[timing.port]]
 name = "rst_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "scan_*"

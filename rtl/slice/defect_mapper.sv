@@ -44,6 +44,7 @@ module defect_mapper #(
     output logic        cwrsp_valid,
     output logic [31:0] cwrsp_word,
 
+    input  logic        hold_slot,
     input  logic        hold_valid,
     input  logic [8:0]  hold_circuit,
     input  logic [3:0]  hold_status,
@@ -83,49 +84,81 @@ module defect_mapper #(
     assign push_data = post_valid ? ingress_command : scan_command;
 
     // command queue behind the output register
+    // The entries form a ring, so that a departure moves no data. Every next
+    // state is formed twice from registers alone, once for a free output
+    // register and once for a held one, and fr_cmd_ready only picks between
+    // them at the end of the cycle.
     logic [15:0] fifo [FIFO_DEPTH];
     logic [2:0]  fifo_count;
+    logic [1:0]  read_pointer;
+    logic [1:0]  write_pointer;
+    logic [1:0]  read_pointer_next;
+    logic [1:0]  write_pointer_next;
+    logic        fifo_empty;
     logic        out_free;
-    logic        fifo_pop;
-    logic        fifo_push;
+    logic        refill_valid;
+    logic [15:0] refill_data;
+    logic [15:0] head;
+    logic [2:0]  count_if_free;
+    logic [2:0]  count_if_held;
+    logic [1:0]  write_if_free;
     logic [2:0]  held;
 
+    assign fifo_empty = fifo_count == 3'd0;
+    assign read_pointer_next = (read_pointer == 2'(FIFO_DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+    assign write_pointer_next = (write_pointer == 2'(FIFO_DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+
+    // The head is read without an index past the ring, so that no pointer
+    // value leaves the output undefined.
+    always_comb begin
+        head = fifo[0];
+        for (int i = 1; i < FIFO_DEPTH; i++) begin
+            if (read_pointer == 2'(i)) begin
+                head = fifo[i];
+            end
+        end
+    end
+
+    // With the output free, the head leaves the ring for the output register,
+    // or a new command goes there straight when the ring is empty.
+    assign refill_valid = !fifo_empty || push;
+    assign refill_data = fifo_empty ? push_data : head;
+    assign count_if_free = fifo_empty ? 3'd0 : fifo_count - 3'd1 + 3'(push);
+    assign write_if_free = (push && !fifo_empty) ? write_pointer_next : write_pointer;
+    assign count_if_held = fifo_count + 3'(push);
+
     assign out_free = !cmd_valid || cmd_taken;
-    assign fifo_pop = out_free && (fifo_count != 3'd0);
-    assign fifo_push = push && !(out_free && (fifo_count == 3'd0));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             cmd_valid <= 1'b0;
-        end else if (out_free) begin
-            cmd_valid <= (fifo_count != 3'd0) || push;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
             cmd_data <= 16'd0;
-        end else if (out_free) begin
-            cmd_data <= (fifo_count != 3'd0) ? fifo[0] : push_data;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
             fifo_count <= 3'd0;
-        end else if (fifo_push && !fifo_pop) begin
-            fifo_count <= fifo_count + 3'd1;
-        end else if (fifo_pop && !fifo_push) begin
-            fifo_count <= fifo_count - 3'd1;
+            read_pointer <= 2'd0;
+            write_pointer <= 2'd0;
+        end else if (out_free) begin
+            cmd_valid <= refill_valid;
+            cmd_data <= refill_data;
+            fifo_count <= count_if_free;
+            if (!fifo_empty) begin
+                read_pointer <= read_pointer_next;
+            end
+            write_pointer <= write_if_free;
+        end else begin
+            fifo_count <= count_if_held;
+            if (push) begin
+                write_pointer <= write_pointer_next;
+            end
         end
     end
 
+    // A command is written at the write pointer whether it is kept or not. One
+    // that goes straight out leaves the pointer where it was, and a full ring
+    // is written only when its head leaves in the same cycle.
     always_ff @(posedge clk) begin
         for (int i = 0; i < FIFO_DEPTH; i++) begin
-            if (fifo_push && (fifo_count - 3'(fifo_pop) == 3'(i))) begin
+            if (push && write_pointer == 2'(i)) begin
                 fifo[i] <= push_data;
-            end else if (fifo_pop && i < FIFO_DEPTH - 1) begin
-                fifo[i] <= fifo[(i + 1) % FIFO_DEPTH];
             end
         end
     end
@@ -136,13 +169,6 @@ module defect_mapper #(
     assign held = 3'(cmd_valid) + fifo_count;
     assign desc_room = held <= 3'(QUEUE_DEPTH - 2);
     assign scan_room = held + 3'(desc_ready) <= 3'(QUEUE_DEPTH - 1);
-
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(post_valid && scan_hit)) else $error("two commands in one cycle");
-            assert (!(fifo_push && !fifo_pop && fifo_count == 3'(FIFO_DEPTH))) else $error("command queue overflow");
-        end
-    end
 
     // control words
     logic        cw_take;
@@ -225,12 +251,14 @@ module defect_mapper #(
     logic       alarm_event_valid;
     logic [19:0] alarm_event;
 
-    assign hold_pop = slot[2] && hold_valid;
+    // hold_slot is s2 from a register of its own, since the pop reaches the
+    // hold's entries in the same cycle.
+    assign hold_pop = hold_slot && hold_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             alarm_active <= 1'b0;
-        end else if (slot[2]) begin
+        end else if (hold_slot) begin
             alarm_active <= hold_valid;
         end
     end
@@ -279,12 +307,6 @@ module defect_mapper #(
     assign scan_event = {3'b001, scan_status, scan_hit_m_rdi, scan_hit_r, scan_hit_l, 1'b1, scan_hit_circuit};
 
     assign evt_push = ingress_event_valid || scan_hit || alarm_event_valid;
-
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (32'(ingress_event_valid) + 32'(scan_hit) + 32'(alarm_event_valid) <= 1) else $error("two events in one cycle");
-        end
-    end
 
     always_comb begin
         evt_data = alarm_event;

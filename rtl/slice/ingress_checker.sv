@@ -203,11 +203,24 @@ module ingress_checker #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (slot[2]) begin
-            for (int k = 0; k < NUM_COUNTERS; k++) begin
-                count_inc[k*14 +: 14] <= increment[k];
+    // A counter of events adds one whenever it is written, so only the octet
+    // and lost-packet counters register their increment. Constant upper bits
+    // then let the counters' adders shrink.
+    for (genvar k = 0; k < NUM_COUNTERS; k++) begin : g_increment
+        if (k == 1 || k == 2) begin : g_word
+            localparam int BITS = (k == 1) ? 14 : 8;
+
+            logic [BITS-1:0] value;
+
+            always_ff @(posedge clk) begin
+                if (slot[2]) begin
+                    value <= increment[k][BITS-1:0];
+                end
             end
+
+            assign count_inc[k*14 +: 14] = 14'(value);
+        end else begin : g_one
+            assign count_inc[k*14 +: 14] = 14'd1;
         end
     end
 

@@ -1,8 +1,9 @@
 // One slice of Nightjar-OAM: 512 circuits on a six-cycle frame.
 // Every client of rx_state, tx_state and the counters owns fixed slots of the
 // frame, so the memory ports below are plain OR multiplexers of clients that
-// never ask in the same cycle. Valid and ready outputs are held low while
-// either reset input is low and in test mode.
+// never ask in the same cycle. Both reset inputs are registered once on entry,
+// and valid and ready outputs are held low while either local copy is low and
+// in test mode, so no reset input reaches an output in the same cycle.
 module oam_slice #(
     parameter int NUM_COUNTERS = 6
 ) (
@@ -57,18 +58,34 @@ module oam_slice #(
     output logic [3:0]  scan_out
 );
 
+    // local reset copies
+    // The logic resets from a local copy of rst_n, and the event FIFO, whose
+    // clock gates take the reset in their enables, from a second one loaded
+    // at the same edge. The outputs are forced by a flop of their own that
+    // takes both inputs, so the reset's fan-out stays off the output paths.
+    // It is low whenever either local stage would be.
+    logic rst_local_n;
+    logic events_rst_n;
+    logic outputs_on;
     logic run_ok;
 
-    assign run_ok = rst_n && rst_pre_n && !test_mode;
+    always_ff @(posedge clk) begin
+        rst_local_n <= rst_n;
+        events_rst_n <= rst_n;
+        outputs_on <= rst_pre_n && rst_n;
+    end
+
+    assign run_ok = outputs_on && !test_mode;
 
     // initialization and frame
     logic       clear_active;
     logic [7:0] clear_address;
     logic [5:0] slot;
+    logic [5:0] slot_next;
 
     init_sequencer u_init (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (rst_local_n),
         .cfg_loaded    (cfg_loaded),
         .clear_active  (clear_active),
         .clear_address (clear_address),
@@ -77,9 +94,10 @@ module oam_slice #(
 
     slot_timer u_slot (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (rst_local_n),
         .init_done (init_done),
-        .slot      (slot)
+        .slot      (slot),
+        .slot_next (slot_next)
     );
 
     // memory read data
@@ -120,7 +138,7 @@ module oam_slice #(
         .NUM_COUNTERS (NUM_COUNTERS)
     ) u_ingress (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (rst_local_n),
         .slot              (slot),
         .desc_room         (desc_room),
         .pkt_desc_valid    (pkt_desc_valid),
@@ -170,7 +188,7 @@ module oam_slice #(
 
     lops_engine u_lops (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (rst_local_n),
         .init_done        (init_done),
         .scan_en          (scan_en),
         .slot             (slot),
@@ -203,15 +221,20 @@ module oam_slice #(
     );
 
     // framer updates
+    logic       hold_slot;
     logic       hold_valid;
     logic [8:0] hold_circuit;
     logic [3:0] hold_status;
     logic       hold_pop;
     logic       hold_overflow;
 
+    always_ff @(posedge clk) begin
+        hold_slot <= slot_next[2];
+    end
+
     alarm_hold u_alarm_hold (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (rst_local_n),
         .init_done     (init_done),
         .alarm_valid   (alarm_valid),
         .alarm_circuit (alarm_circuit),
@@ -247,7 +270,7 @@ module oam_slice #(
 
     defect_mapper u_mapper (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (rst_local_n),
         .slot              (slot),
         .post_valid        (post_valid),
         .post_circuit      (post_circuit),
@@ -275,6 +298,7 @@ module oam_slice #(
         .cwreq_ready       (cwreq_ready),
         .cwrsp_valid       (cwrsp_valid),
         .cwrsp_word        (pkt_cwrsp_word),
+        .hold_slot         (hold_slot),
         .hold_valid        (hold_valid),
         .hold_circuit      (hold_circuit),
         .hold_status       (hold_status),
@@ -319,7 +343,7 @@ module oam_slice #(
         .NUM_COUNTERS (NUM_COUNTERS)
     ) u_host (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (rst_local_n),
         .init_done      (init_done),
         .slot           (slot),
         .host_req_valid (host_req_valid),
@@ -357,7 +381,7 @@ module oam_slice #(
 
     event_fifo u_events (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (events_rst_n),
         .scan_en       (scan_en),
         .push          (evt_push),
         .push_data     (evt_data),
@@ -377,38 +401,50 @@ module oam_slice #(
     logic        rx_write;
     logic [8:0]  rx_address;
     logic [31:0] rx_wdata;
+    logic        rx_from_clear;
+    logic        rx_from_ingress;
+    logic        rx_from_egress;
+    logic        rx_from_scan;
+    logic        rx_from_update;
+    logic        rx_from_writer;
 
     assign rx_enable = clear_active || ingress_rx_read || egress_rx_read || ingress_rx_write || scan_rx_read
                        || alarm_rx_read || host_rx_read || scan_rx_write || host_rx_write;
     assign rx_write = clear_active || ingress_rx_write || scan_rx_write || host_rx_write;
 
+    // The port selects are registers of their own, loaded from the next slot,
+    // so that the slot register's large fan-out does not start every port path.
+    always_ff @(posedge clk) begin
+        rx_from_clear <= slot_next == 6'd0;
+        rx_from_ingress <= slot_next[0] || slot_next[2];
+        rx_from_egress <= slot_next[1];
+        rx_from_scan <= slot_next[3];
+        rx_from_update <= slot_next[4];
+        rx_from_writer <= slot_next[5];
+    end
+
     // Address and data are picked by slot and by registered owners only, so
     // that no read data reaches the macro address through the select.
     always_comb begin
-        rx_address = {1'b0, clear_address};
-        rx_wdata = 32'd0;
-        if (slot[0] || slot[2]) begin
-            rx_address = desc_circuit;
-            rx_wdata = ingress_rx_wdata;
-        end
-        if (slot[1]) begin
-            rx_address = egress_circuit;
-        end
-        if (slot[3]) begin
-            rx_address = scan_circuit;
-        end
-        if (slot[4]) begin
-            rx_address = host_rx_read ? host_circuit : alarm_slot_circuit;
-        end
-        if (slot[5]) begin
-            rx_address = host_rx_write ? host_circuit : scan_circuit;
-            rx_wdata = host_rx_write ? host_rx_wdata : scan_rx_wdata;
-        end
+        rx_address = rx_from_clear ? {1'b0, clear_address} : 9'd0;
+        rx_address |= rx_from_ingress ? desc_circuit : 9'd0;
+        rx_address |= rx_from_egress ? egress_circuit : 9'd0;
+        rx_address |= rx_from_scan ? scan_circuit : 9'd0;
+        rx_address |= (rx_from_update && host_rx_read) ? host_circuit : 9'd0;
+        rx_address |= (rx_from_update && !host_rx_read) ? alarm_slot_circuit : 9'd0;
+        rx_address |= (rx_from_writer && host_rx_write) ? host_circuit : 9'd0;
+        rx_address |= (rx_from_writer && !host_rx_write) ? scan_circuit : 9'd0;
+    end
+
+    always_comb begin
+        rx_wdata = rx_from_ingress ? ingress_rx_wdata : 32'd0;
+        rx_wdata |= (rx_from_writer && host_rx_write) ? host_rx_wdata : 32'd0;
+        rx_wdata |= (rx_from_writer && !host_rx_write) ? scan_rx_wdata : 32'd0;
     end
 
     sram_512x32 u_rx_state (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (rst_local_n),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .enable     (rx_enable),
@@ -426,34 +462,47 @@ module oam_slice #(
     logic        tx_write;
     logic [8:0]  tx_address;
     logic [31:0] tx_wdata;
+    logic        tx_from_clear;
+    logic        tx_from_egress;
+    logic        tx_from_ingress;
+    logic        tx_from_update;
+    logic        tx_from_scan;
 
     assign ingress_tx_read = slot[1] && desc_valid;
     assign tx_enable = clear_active || egress_tx_read || ingress_tx_read || egress_tx_write || alarm_tx_read
                        || host_tx_rmw_read || scan_tx_read || host_tx_read || alarm_tx_write || host_tx_write;
     assign tx_write = clear_active || egress_tx_write || alarm_tx_write || host_tx_write;
 
+    always_ff @(posedge clk) begin
+        tx_from_clear <= slot_next == 6'd0;
+        tx_from_egress <= slot_next[0] || slot_next[2];
+        tx_from_ingress <= slot_next[1];
+        tx_from_update <= slot_next[3] || slot_next[5];
+        tx_from_scan <= slot_next[4];
+    end
+
+    // The egress word is the sequence plus one and the framer's word keeps the
+    // sequence. Both are kept apart in this AND-OR form, since a priority
+    // select let synthesis share one incrementer whose carry-in was the slot.
     always_comb begin
-        tx_address = {1'b0, clear_address};
-        tx_wdata = 32'd0;
-        if (slot[0] || slot[2]) begin
-            tx_address = egress_circuit;
-            tx_wdata = egress_tx_wdata;
-        end
-        if (slot[1]) begin
-            tx_address = desc_circuit;
-        end
-        if (slot[3] || slot[5]) begin
-            tx_address = alarm_active ? alarm_slot_circuit : host_circuit;
-            tx_wdata = alarm_active ? alarm_tx_wdata : host_tx_wdata;
-        end
-        if (slot[4]) begin
-            tx_address = host_tx_read ? host_circuit : scan_circuit;
-        end
+        tx_address = tx_from_clear ? {1'b0, clear_address} : 9'd0;
+        tx_address |= tx_from_egress ? egress_circuit : 9'd0;
+        tx_address |= tx_from_ingress ? desc_circuit : 9'd0;
+        tx_address |= (tx_from_update && alarm_active) ? alarm_slot_circuit : 9'd0;
+        tx_address |= (tx_from_update && !alarm_active) ? host_circuit : 9'd0;
+        tx_address |= (tx_from_scan && host_tx_read) ? host_circuit : 9'd0;
+        tx_address |= (tx_from_scan && !host_tx_read) ? scan_circuit : 9'd0;
+    end
+
+    always_comb begin
+        tx_wdata = tx_from_egress ? egress_tx_wdata : 32'd0;
+        tx_wdata |= (tx_from_update && alarm_active) ? alarm_tx_wdata : 32'd0;
+        tx_wdata |= (tx_from_update && !alarm_active) ? host_tx_wdata : 32'd0;
     end
 
     sram_512x32 u_tx_state (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (rst_local_n),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .enable     (tx_enable),
@@ -468,7 +517,7 @@ module oam_slice #(
     for (genvar k = 0; k < NUM_COUNTERS; k++) begin : g_counter
         stats_bank u_bank (
             .clk             (clk),
-            .rst_n           (rst_n),
+            .rst_n           (rst_local_n),
             .scan_en         (scan_en),
             .test_mode       (test_mode),
             .slot            (slot),

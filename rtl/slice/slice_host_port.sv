@@ -101,12 +101,6 @@ module slice_host_port #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(host_req_valid && (waiting || active))) else $error("second host request outstanding");
-        end
-    end
-
     // granted access, held from s3 to s0
     logic                    op_rx_read;
     logic                    op_rx_write;

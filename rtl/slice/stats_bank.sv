@@ -26,36 +26,41 @@ module stats_bank (
     output logic [31:0] read_data
 );
 
-    logic        event_read;
-    logic        add_write;
-    logic [14:0] low_sum;
-    logic [17:0] high_plus;
-    logic        high_full;
-    logic [31:0] saturated;
-    logic        enable;
-    logic        write;
-    logic [8:0]  address;
-    logic [31:0] write_data;
+    localparam int BYTES = 4;
+
+    logic             event_read;
+    logic             add_write;
+    logic [31:0]      increment;
+    logic [31:0]      sum;
+    logic [BYTES:0]   carry;
+    logic [31:0]      saturated;
+    logic             enable;
+    logic             write;
+    logic [8:0]       address;
+    logic [31:0]      write_data;
 
     assign event_read = slot[1] && event_valid;
     assign add_write = slot[3] && event_write;
 
-    // The increment has 14 bits, so the upper 18 bits only take a carry: they
-    // are incremented beside the low add and picked by its carry, which keeps
-    // the s3 path to the macro short.
-    assign low_sum = {1'b0, read_data[13:0]} + {1'b0, event_increment};
-    assign high_plus = read_data[31:14] + 18'd1;
-    assign high_full = &read_data[31:14];
+    // saturating add
+    // Each byte is added both without and with a carry in, and the carries
+    // only pick between the two sums. The sums are kept as nets of their own,
+    // since synthesis otherwise joins the bytes into one carry chain through
+    // all 32 bits, which does not fit the s3 path to the macro.
+    assign increment = {18'd0, event_increment};
+    assign carry[0] = 1'b0;
 
-    always_comb begin
-        if (!low_sum[14]) begin
-            saturated = {read_data[31:14], low_sum[13:0]};
-        end else if (high_full) begin
-            saturated = 32'hffff_ffff;
-        end else begin
-            saturated = {high_plus, low_sum[13:0]};
-        end
+    for (genvar b = 0; b < BYTES; b++) begin : g_byte
+        (* keep *) logic [8:0] plain;
+        (* keep *) logic [8:0] carried;
+
+        assign plain = {1'b0, read_data[b*8 +: 8]} + {1'b0, increment[b*8 +: 8]};
+        assign carried = {1'b0, read_data[b*8 +: 8]} + {1'b0, increment[b*8 +: 8]} + 9'd1;
+        assign carry[b+1] = carry[b] ? carried[8] : plain[8];
+        assign sum[b*8 +: 8] = carry[b] ? carried[7:0] : plain[7:0];
     end
+
+    assign saturated = carry[BYTES] ? 32'hffff_ffff : sum;
 
     assign enable = clear_active || event_read || add_write || host_read || host_clear;
     assign write = clear_active || add_write || host_clear;

@@ -36,6 +36,7 @@ module event_collector (
     logic [5:0]              in_flight;
     logic [5:0]              count;
     logic                    full_q;
+    logic                    head_q;
     logic                    room_q;
     logic [SLICES-1:0]       free_q;
     logic [SLICES-1:0]       slot_free;
@@ -142,6 +143,9 @@ module event_collector (
     end
 
     // top event FIFO
+    // The full and not-empty flags are registers of their own, updated by
+    // compares on the count, so the host's pop, which follows the not-empty
+    // flag, reaches them through no adder.
     assign push = evt_valid && !full_q;
 
     always_ff @(posedge clk) begin
@@ -150,6 +154,7 @@ module event_collector (
             rd_ptr <= '0;
             count <= '0;
             full_q <= 1'b0;
+            head_q <= 1'b0;
         end else begin
             if (push) begin
                 wr_ptr <= wr_ptr + 5'd1;
@@ -158,7 +163,13 @@ module event_collector (
                 rd_ptr <= rd_ptr + 5'd1;
             end
             count <= count + 6'(push) - 6'(host_pop);
-            full_q <= count + 6'(push) - 6'(host_pop) == 6'(DEPTH);
+            if (push && !host_pop) begin
+                full_q <= count == 6'(DEPTH - 1);
+                head_q <= 1'b1;
+            end else if (host_pop && !push) begin
+                full_q <= 1'b0;
+                head_q <= count != 6'd1;
+            end
         end
     end
 
@@ -183,7 +194,7 @@ module event_collector (
         end
     endgenerate
 
-    assign head_valid = count != 6'd0;
+    assign head_valid = head_q;
     assign head_word = entry[rd_ptr];
 
 endmodule

@@ -89,6 +89,26 @@ module nightjar_oam (
 
     assign axi_in_reset = !axi_pre_n || !axi_sync_n;
 
+    // Copies of the core reset's third stage, one for each unit at the west
+    // end, so that no single flop drives the whole column. Each loads the
+    // second stage as the synchronizer's own third stage does, so all of them
+    // fall and rise at the same edge. The reset pipeline keeps the original.
+    logic loader_rst_n;
+    logic timer_rst_n;
+    logic collector_rst_n;
+    logic bridge_rst_n;
+    logic crossing_rst_n;
+    logic alarm_pipe_rst_n;
+
+    always_ff @(posedge clk) begin
+        loader_rst_n <= core_pre_n;
+        timer_rst_n <= core_pre_n;
+        collector_rst_n <= core_pre_n;
+        bridge_rst_n <= core_pre_n;
+        crossing_rst_n <= core_pre_n;
+        alarm_pipe_rst_n <= core_pre_n;
+    end
+
     // host interface, axi_clk side
     logic        core_ready;
     logic        core_idle;
@@ -244,7 +264,7 @@ module nightjar_oam (
         .core_idle      (core_idle),
         .clk            (clk),
         .rst_pre_n      (core_pre_n),
-        .rst_n          (core_rst_n),
+        .rst_n          (bridge_rst_n),
         .axi_edge       (axi_edge),
         .init_done      (pipe_init_done),
         .cfg_loaded     (profiles_loaded),
@@ -280,7 +300,7 @@ module nightjar_oam (
 
     cfg_loader u_cfg_loader (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (loader_rst_n),
         .axi_in_reset  (axi_in_reset),
         .axi_edge      (axi_edge),
         .write_valid   (cfg_write),
@@ -300,7 +320,7 @@ module nightjar_oam (
 
     aging_timer u_aging_timer (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (timer_rst_n),
         .load         (aging_load),
         .load_value   (aging_value),
         .tick         (aging_tick)
@@ -308,7 +328,7 @@ module nightjar_oam (
 
     event_collector u_event_collector (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (collector_rst_n),
         .scan_en    (scan_en),
         .enable     (pipe_init_done),
         .pending    (evt_pending),
@@ -334,7 +354,7 @@ module nightjar_oam (
         .alarm_up         (alarm_up),
         .clk              (clk),
         .rst_pre_n        (core_pre_n),
-        .rst_n            (core_rst_n),
+        .rst_n            (crossing_rst_n),
         .upd_valid        (upd_valid),
         .upd_circuit      (upd_circuit),
         .upd_status       (upd_status)
@@ -418,7 +438,7 @@ module nightjar_oam (
 
     alarm_pipe u_alarm_pipe (
         .clk                 (clk),
-        .rst_n               (core_rst_n),
+        .rst_n               (alarm_pipe_rst_n),
         .stage_rst_n         (stage_rst_n),
         .upd_valid           (upd_valid),
         .upd_circuit         (upd_circuit),

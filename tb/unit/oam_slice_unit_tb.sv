@@ -1,5 +1,6 @@
 // Unit test of oam_slice: descriptor to command latency, LOPS by gap and by
-// silence, control word, host read, clear-on-read counter and event pop.
+// silence, control word, host read, clear-on-read counter and event pop,
+// counters at their limit and a reset at the ports.
 `timescale 1ns / 1ps
 module oam_slice_unit_tb;
 
@@ -358,17 +359,90 @@ module oam_slice_unit_tb;
         host(1'b0, 14'h2010, 32'd0, rdata, error);
         check(rdata == 32'd0, "SLICE_STATUS not cleared on read");
 
+        // counters near their limit
+        // The words are put straight into the macro model while no access is
+        // in flight. The sums must carry across bytes and saturate.
+        begin
+            logic [15:0] next_seq;
+            host(1'b0, (5 << 4) | 0, 32'd0, rdata, error);
+            next_seq = rdata[15:0];
+            repeat (10) @(negedge clk);
+            dut.g_counter[0].u_bank.u_sram.g_bank[0].u_macro.mem[5] = 32'hffff_fffe;
+            dut.g_counter[1].u_bank.u_sram.g_bank[0].u_macro.mem[5] = 32'h00ff_ffc0;
+            dut.g_counter[2].u_bank.u_sram.g_bank[0].u_macro.mem[5] = 32'hffff_fff0;
+            descriptor(5, next_seq, 1'b0, 1'b0, latency, command);
+            descriptor(5, next_seq + 1, 1'b0, 1'b0, latency, command);
+            descriptor(5, next_seq + 22, 1'b0, 1'b0, latency, command);
+            host(1'b0, (5 << 4) | 8, 32'd0, rdata, error);
+            check(rdata == 32'hffff_ffff, $sformatf("rx_packets near the limit %h", rdata));
+            host(1'b0, (5 << 4) | 9, 32'd0, rdata, error);
+            check(rdata == 32'h0100_00ec, $sformatf("rx_octets across bytes %h", rdata));
+            host(1'b0, (5 << 4) | 10, 32'd0, rdata, error);
+            check(rdata == 32'hffff_ffff, $sformatf("lost_packets near the limit %h", rdata));
+        end
+
+        // reset at the ports in mid-traffic
+        // Both reset inputs are registered in the slice, so no output follows
+        // them within a cycle. The outputs fall at the edge that takes
+        // rst_pre_n low, the logic resets one edge after the one that takes
+        // rst_n low, and the held command is dropped.
+        begin
+            int start;
+            fr_cmd_ready = 1'b0;
+            @(negedge clk);
+            pkt_desc_valid = 1'b1;
+            pkt_desc_data = '0;
+            pkt_desc_data[8:0] = 9'd5;
+            while (!pkt_desc_ready) begin
+                @(negedge clk);
+            end
+            @(negedge clk);
+            pkt_desc_valid = 1'b0;
+            while (!fr_cmd_valid) begin
+                @(negedge clk);
+            end
+            rst_pre_n = 1'b0;
+            #0.1;
+            check(fr_cmd_valid, "valid fell in the same cycle as rst_pre_n");
+            @(negedge clk);
+            check(!fr_cmd_valid, "command valid after the edge that took rst_pre_n low");
+            check(init_done, "logic reset at the edge that took rst_pre_n low");
+            rst_n = 1'b0;
+            @(negedge clk);
+            check(init_done, "logic reset at the edge that took rst_n low");
+            @(negedge clk);
+            check(!init_done, "logic not reset one edge after rst_n fell");
+            repeat (12) begin
+                check(!(pkt_desc_ready || pkt_cwreq_ready || pkt_cwrsp_valid || fr_cmd_valid || host_rsp_valid || evt_out_valid),
+                      "valid or ready high in reset");
+                @(negedge clk);
+            end
+            rst_pre_n = 1'b1;
+            @(negedge clk);
+            rst_n = 1'b1;
+            fr_cmd_ready = 1'b1;
+            start = cycle;
+            while (!init_done && cycle - start < 1000) begin
+                check(!(pkt_desc_ready || pkt_cwreq_ready || pkt_cwrsp_valid || fr_cmd_valid || host_rsp_valid || evt_out_valid),
+                      "valid or ready high before initialization");
+                @(negedge clk);
+            end
+            check(init_done && cycle - start > 256, $sformatf("initialization after reset took %0d cycles", cycle - start));
+            host(1'b0, (5 << 4) | 0, 32'd0, rdata, error);
+            check(!error && rdata == 32'd0, $sformatf("RX after reset %h", rdata));
+        end
+
         if (errors == 0) begin
             $display("UNIT PASS at cycle %0d", cycle);
         end else begin
-            $display("UNIT FAIL: %0d errors", errors);
+            $error("UNIT FAIL: %0d errors", errors);
         end
         $finish;
     end
 
     initial begin
         #100000;
-        $display("UNIT FAIL: watchdog");
+        $error("UNIT FAIL: watchdog");
         $finish;
     end
 
