@@ -71,7 +71,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_alarm",
-      "+test=reset_all",
+      "+test=reset_all +verilator+rand+reset+2",
       "+test=workload"
     ]
   },

@@ -218,7 +218,8 @@ Every played packet clears the idle flag. Packets update the run like this:
   packets, so they are compared, never added;
 * in LOPS, in-order or stray: ``C = min(C + 1, 127)``; if ``C >= N_out``
   leave LOPS and set ``C = 0``;
-* in LOPS, gap: ``C = 1`` (this packet starts a new run of good ones);
+* in LOPS, gap: ``C = 1`` (this packet starts a new run of good ones), and
+  the exit is not decided on this packet;
 * late and malformed packets change neither ``C`` nor the idle flag.
 
 The packet that causes an entry does not count towards the exit run.
@@ -350,8 +351,9 @@ Offset      Name           Access Fields
 0x0000C     IRQ_ENABLE     R/W    [2:0] enables of IRQ_STATUS[2:0]; reset 0
 0x00010     EVENT          R      pops one event (event word above)
 0x00014     ALARM_DROPS    R      [15:0] updates dropped at the crossing, wrapping;
-                                  a read within 8 axi_clk cycles after an alarm
-                                  reset may return any value
+                                  cleared by alarm_rst_n alone; a read within 8
+                                  axi_clk cycles after an alarm reset may return
+                                  any value
 0x00040+4p  PROFILE[p]     R/W    [7:0] entry run, [15:8] exit run; each 1 to 127, or
                                   the write is refused; reset 8 and 8
 0x00060+4p  AGING[p]       R/W    [23:0] aging period in clk cycles: 0 (off) or 3,072
@@ -377,7 +379,9 @@ Word      Name       Access Fields
 8+k       COUNTER[k] R      counter k, clear-on-read (k < NUM_COUNTERS)
 ========= ========== ====== ==========================================================
 
-Writes to counters and to other words answer SLVERR.
+Writes to counters and to other words answer SLVERR. A host write of RX
+raises no event, even where it clears the LOPS flag or the received
+defects.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -481,6 +485,28 @@ specification. Resets may overlap in any order; each domain then behaves
 as if reset alone, and the block is ready when the last of them has ended
 and the core's initialization is done, which takes at most 2,000 ``clk``
 cycles after ``rst_n`` is released.
+
+Response bounds
+---------------
+
+These bounds hold whenever no reset is in progress, and the testbench
+checks them.
+
+==================================================== ===============================
+What                                                 Bound
+==================================================== ===============================
+framer update taken at the ports to the stored       128 ``clk`` cycles
+status of its circuit (when not dropped)
+a change of state to its event in the top event FIFO 192 ``clk`` cycles
+or its bit in the changed vector
+a PROFILE or AGING write to its effect in the slices 64 ``clk`` cycles after the write
+                                                     response
+one scan pass, while no visit is held                exactly 512 frames
+core addresses no longer accepted after ``rst_n``    16 ``clk`` cycles
+falls
+``irq`` low after the AXI side's force begins        4 ``axi_clk`` cycles
+an accepted AXI request to its response              200 ``axi_clk`` cycles
+==================================================== ===============================
 
 Integration
 -----------
