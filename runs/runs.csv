@@ -3,3 +3,5 @@ slice_place_01,detailed placement,0.088,0.000,,0,,16038
 top_place_01,detailed placement,-0.170,-1.361,,386,,157720
 slice_place_02,detailed placement,0.103,0.000,,0,,13600
 top_place_02,detailed placement,-0.146,-1.135,,0,,136161
+slice_place_03,detailed placement,0.120,0.000,,0,,13600
+top_place_03,detailed placement,0.079,0.000,,0,,136161
