@@ -16,7 +16,7 @@ PLATFORM_DIR := $(abspath $(BUILD)/platform/asap7)
 PLATFORM     := $(PLATFORM_DIR)/withdrawn.txt
 
 include tools/tools.mk
--include model/model.mk
+include model/model.mk
 -include $(sort $(wildcard flow/*.mk))
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

@@ -222,7 +222,10 @@ Every played packet clears the idle flag. Packets update the run like this:
   the exit is not decided on this packet;
 * late and malformed packets change neither ``C`` nor the idle flag.
 
-The packet that causes an entry does not count towards the exit run.
+The packet that causes an entry does not count towards the exit run. Every
+run is compared after each increment and is at most 127, so ``C`` never
+exceeds 126 after an update; the saturation is a guard only. A descriptor
+with ``malformed`` set is malformed whatever its sequence number.
 
 Conditioning commands
 ---------------------
@@ -252,7 +255,8 @@ its initialization. ``pkt_desc_ready`` and ``pkt_cwreq_ready`` are high in
 at most one cycle a frame (the admission cycle), so each accepts one
 transfer a frame: one ingress and one egress event every 6 cycles,
 sustained, with host accesses interleaved. A producer waits at most 5
-cycles for ready while the block is running.
+cycles for ready while the block is running and, for descriptors, while
+``fr_cmd_ready`` has been high.
 
 ``pkt_desc_ready`` is high in the admission cycle only while the command
 queue has room for every command that may still enter it (the descriptors
@@ -280,9 +284,10 @@ k     Name           Added per descriptor
 ===== ============== ==================================================
 
 A host read of a counter returns its value and clears it (clear-on-read).
-No increment is lost or counted twice: the sum of all values read and the
-current value always equals the total of all increments since the
-circuit's counters were last cleared by reset.
+No increment is lost or counted twice: while the counter has not
+saturated, the sum of all values read and the current value equals the
+total of all increments since the circuit's counters were last cleared by
+reset.
 
 Events
 ------
@@ -380,8 +385,11 @@ Word      Name       Access Fields
 ========= ========== ====== ==========================================================
 
 Writes to counters and to other words answer SLVERR. A host write of RX
-raises no event, even where it clears the LOPS flag or the received
-defects.
+raises no event and sends no command, even where it clears the LOPS flag
+or the received defects; the framer keeps the last command's conditioning
+until the circuit's next descriptor. Address bits [1:0], and written bits
+outside a register's fields, are ignored. A write of ``AGING[p]``, and the
+load of the periods after a reset, restart profile ``p``'s timer.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -398,9 +406,15 @@ Access to one circuit from several sources
 ------------------------------------------
 
 Every client of a memory has fixed slots in the frame, and each
-read-modify-write ends before another client reads the same memory, so
-accesses to one circuit are serializable: the result is always that of
-some order of the whole accesses, and a word is never read half-updated.
+read-modify-write ends before another read-modify-write of the same memory
+reads it, so accesses to one circuit are serializable: the result is
+always that of some order of the whole accesses, and a word is never read
+half-updated. A plain read that falls inside a read-modify-write returns
+the word as it was before that update. Where the table below says that
+one request goes first, this holds when both are waiting as the frame's
+slot pair begins; a visit or update that has already read the circuit
+completes first, and the other follows in the next frame. A framer update
+raises its event whether or not the circuit is enabled.
 
 =========================================== ========================================
 Requests that meet on one circuit           Outcome

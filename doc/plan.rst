@@ -803,14 +803,15 @@ at the smallest size at which requests collide:
 * The sequence and LOPS protocol as messages (descriptors of every
   verdict, scan visits with and without a tick, host writes of ``RX``), in
   which a message that a state does not expect is an error.
-* The slot-table pipeline of ``rx_state`` and one counter, cycle by cycle,
-  with the ingress, egress, scan and host clients, including a host write
-  and a scan visit to the circuit that the ingress path is updating.
+* The slot-table pipeline of ``rx_state``, ``tx_state`` and one counter,
+  cycle by cycle, with the ingress, egress, scan, host and framer-update
+  clients, including a host write and a scan visit to the circuit that the
+  ingress path is updating.
 
 They check ownership, data, order and deadlock, and each counterexample
-becomes a test. They run with ``make model``, outside CI. Neither has been
-run yet, and what each leaves out to keep a run under five minutes will be
-added here with its first result.
+becomes a test. They run with ``make model``, outside CI. Their sizes, run
+times, what they leave out and what they found are in the protocol models
+document.
 
 The self-checking top-level testbench is written from the specification by
 an engineer other than the RTL's author. It drives every port of
