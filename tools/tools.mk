@@ -56,3 +56,24 @@ define equivalence
 	cd $$(realpath $(5)); status=0; $(EQUIV) --config job.yml > run.log 2>&1 || status=$$?; \
 	    tail -20 run.log; exit $$status
 endef
+
+# Simulation of a unit bench
+# $(1) bench top, $(2) sources and -F lists, $(3) log, $(4) plusargs. The run
+# passes when the simulator exits 0 and the bench prints its pass line.
+define simulate
+	@mkdir -p $(dir $(3))
+	$(SIM) sim $(2) --top $(1) --seed 1 $(4) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@grep -h '^BENCH PASS\|^UNIT PASS' $(3)
+endef
+
+# The kit's clock-gate cell model, read at run time
+SIM_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# A unit bench that must fail: $(1) to $(4) as above, $(5) the message that
+# the failure must print.
+define simulate-fails
+	@mkdir -p $(dir $(3))
+	@if $(SIM) sim $(2) --top $(1) --seed 1 $(4) > $(3) 2>&1 || ! grep -q '$(5)' $(3); then \
+	    echo '$(1) with $(4) did not fail with: $(5)'; exit 1; fi
+	@echo '$(1) with $(4) fails with: $(5), as it must'
+endef
