@@ -25,7 +25,7 @@ TOP_SOURCES   := $(call design_files,design.json)
 
 SDC_HELPER := /opt/signoff/sdc.tcl
 
-.PHONY: help tech check-withdrawn synth-slice synth-top equiv-slice equiv-slice-placed \
+.PHONY: unit help tech check-withdrawn synth-slice synth-top equiv-slice equiv-slice-placed \
         check-placed-slice test ci signoff-bench signoff-early signoff FORCE
 
 help:
@@ -160,7 +160,17 @@ signoff:
 	signoff run signoff/nightjar_oam.toml
 
 # Tests
-test: check-withdrawn
+UNIT := $(BUILD)/unit
+CLOCK_GATE_BENCH = tb/unit/clock_gate_tb.sv rtl/common/clock_gate.sv $(SIM_CELL_MODELS)
+
+# The clock-gate bench must also fail on the wiring that the second review
+# rejected (test enable on test_mode).
+unit:
+	$(call simulate,clock_gate_tb,$(CLOCK_GATE_BENCH),$(UNIT)/clock_gate.log,)
+	$(call simulate-fails,clock_gate_tb,$(CLOCK_GATE_BENCH),$(UNIT)/clock_gate_wrong.log,+wrong_wiring,disabled gate passed)
+	$(call simulate,oam_slice_unit_tb,-F tb/unit/unit.f,$(UNIT)/oam_slice.log,)
+
+test: check-withdrawn unit
 	$(PYTHON) -m pytest -p no:cacheprovider tests -q
 
 # Continuous integration

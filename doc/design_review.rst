@@ -11,9 +11,11 @@ specification. The plan and the specification were changed as the table
 says.
 
 The last column names the testbench run (``+test=NAME``), the flow run or
-the check that covers each case. No run named here has been made yet, so
-every row is still to be shown by its run, and "open" marks a case that
-has no test at all yet.
+the check that covers each case. All twelve testbench runs pass on the RTL
+of commit f47113b, in the simulator and in the sign-off command's bench
+check. The placement runs are recorded in ``runs/``. Rows that name the
+sign-off command's ir, slack or clocks checks are still to be shown, since
+no level has been routed, and "open" marks a case that has no test yet.
 
 .. list-table::
    :header-rows: 1
@@ -335,5 +337,6 @@ has no test at all yet.
      - Clock gates had two different test enables.
      - minor
      - ``scan_en`` is the test enable of every clock gate.
-     - open (a capture-cycle check of a disabled gate, which the
-       testbench cannot make because scan is outside it)
+     - the clock-gate bench (a disabled gate stays closed in capture
+       with ``test_mode`` high and ``scan_en`` low, and the check fails
+       when the test enable is wired to ``test_mode``)
