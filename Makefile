@@ -145,9 +145,11 @@ $(EQUIV_DIR)/oam_slice_placed.pass: $(EQUIV_DIR)/oam_slice_placed.key
 equiv-slice-placed: $(EQUIV_DIR)/oam_slice_placed.pass
 
 # Sign-off
+SIGNOFF_JOBS ?= 8
+
 signoff-bench:
-	signoff run signoff/oam_slice.toml --only lock,design,bench
-	signoff run signoff/nightjar_oam.toml --only lock,design,bench
+	signoff run signoff/oam_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/nightjar_oam.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
 
 signoff-early: $(PLACED)/oam_slice.def $(TOP_SYNTH)/nightjar_oam.v
 	signoff run signoff/oam_slice.toml --early $(PLACED)/oam_slice.def
