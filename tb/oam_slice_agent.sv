@@ -163,14 +163,14 @@ module oam_slice_agent
       end
     end
 
-    // admission rhythm
+    // admission rhythm, judged once the reset has reached this slice
     if (cwreq_ready === 1'b1) begin
-      if (cycle - last_cw_ready < 6)
+      if (core_checks_on && !low && cycle - last_cw_ready < 6)
         fail($sformatf("slice %0d pkt_cwreq_ready high twice within one frame", SLICE));
       last_cw_ready = cycle;
     end
     if (desc_ready === 1'b1) begin
-      if (cycle - last_desc_ready < 6)
+      if (core_checks_on && !low && cycle - last_desc_ready < 6)
         fail($sformatf("slice %0d pkt_desc_ready high twice within one frame", SLICE));
       last_desc_ready = cycle;
     end
