@@ -243,8 +243,16 @@ module nightjar_oam_tb;
     core_running = 0;
     core_fall_cycle = cycle;
     core_fall_edge = cycle + 1;
+    ready_watch = 1;
+    ready_first_t = -1;
     loss_begin();
   endtask
+
+  // The readies may still be high until the force reaches the slices.
+  always @(posedge clk)
+    if (ready_watch && ready_first_t < 0 && cycle >= core_fall_edge + 12
+        && ((|pkt_desc_ready) === 1'b1 || (|pkt_cwreq_ready) === 1'b1))
+      ready_first_t = cycle;
 
   task automatic core_reset_rise();
     rst_n = 1;
@@ -905,6 +913,8 @@ module nightjar_oam_tb;
     resets_active = 1;
     loss_from = 0;
     loss_until = 64'h7FFF_FFFF_FFFF;
+    ready_watch = 1;
+    ready_first_t = -1;
     #(12.0);
     core_checks_on = 1;
     axi_checks_on = 1;
@@ -1129,6 +1139,24 @@ module nightjar_oam_tb;
     touch(gc);
     for (int i = 0; i < 5; i++)
       send(gc, 16'(i));
+
+    // malformed packets at every distance from E count as malformed alone,
+    // also inside the late window
+    for (int s = 0; s < SLICES; s++) begin
+      gc = s * CIRCUITS + 450 + s;
+      enable(gc, 1000, 0);
+      send(gc, 1000);
+      send(gc, 1000, 1, 1, 0, 2'b00, 1);
+      send(gc, 745, 1, 0, 1, 2'b00, 1);
+      send(gc, 900, 1, 0, 0, 2'b10, 1);
+      send(gc, 744, 1, 0, 0, 2'b00, 1);
+      send(gc, 1001, 1, 0, 0, 2'b00, 1);
+      send(gc, 1200, 1, 0, 0, 2'b00, 1);
+      send(gc, 1001);
+      send(gc, 995);
+      send(gc, 1001, 1, 0, 0, 2'b00, 1);
+      send(gc, 1002);
+    end
     wait_idle();
 
     // random traffic on three circuits a slice, with framer stalls and host reads
@@ -1170,8 +1198,10 @@ module nightjar_oam_tb;
 
   // LOPS entry and exit with every profile
 
-  int lops_in[8] = '{1, 2, 3, 5, 8, 127, 4, 10};
-  int lops_out[8] = '{1, 3, 1, 5, 8, 127, 2, 6};
+  // Every run differs from the reset value of 8, so a profile that kept its
+  // reset value is seen.
+  int lops_in[8] = '{1, 2, 3, 5, 9, 127, 4, 10};
+  int lops_out[8] = '{1, 3, 1, 5, 7, 127, 2, 6};
 
   task automatic run_lops();
     int gc;
@@ -1202,47 +1232,50 @@ module nightjar_oam_tb;
     foreach (lops_in[p])
       rd(a_profile(p), w);
 
-    for (int p = 0; p < 8; p++) begin
-      gc = p * CIRCUITS + 17 + p;
-      enable(gc, 1000, p);
-      seq = 1000;
-      send(gc, seq);
-      cw_req(gc);
-      seq++;
-      if (lops_in[p] > 1) begin
-        seq = seq + 16'(lops_in[p] - 1);
+    // every profile in every slice, entry and exit at exactly their runs
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < 8; p++) begin
+        gc = s * CIRCUITS + 17 + 8 * s + p;
+        enable(gc, 1000, p);
+        seq = 1000;
         send(gc, seq);
+        cw_req(gc);
         seq++;
-      end
-      seq = seq + 16'(lops_in[p]);
-      send(gc, seq);
-      seq++;
-      cw_req(gc, 8);
-      send(gc, seq - 16'd3);
-      send(gc, seq, 1, 0, 0, 0, 1);
-      if (lops_out[p] > 1) begin
-        for (int i = 0; i < lops_out[p] - 1; i++) begin
+        if (lops_in[p] > 1) begin
+          seq = seq + 16'(lops_in[p] - 1);
           send(gc, seq);
           seq++;
         end
-        cw_req(gc, 8);
-        seq = seq + 16'd1;
+        seq = seq + 16'(lops_in[p]);
         send(gc, seq);
         seq++;
-        for (int i = 0; i < lops_out[p] - 2; i++) begin
+        cw_req(gc, 8);
+        send(gc, seq - 16'd3);
+        send(gc, seq, 1, 0, 0, 0, 1);
+        if (lops_out[p] > 1) begin
+          for (int i = 0; i < lops_out[p] - 1; i++) begin
+            send(gc, seq);
+            seq++;
+          end
+          cw_req(gc, 8);
+          seq = seq + 16'd1;
+          send(gc, seq);
+          seq++;
+          for (int i = 0; i < lops_out[p] - 2; i++) begin
+            send(gc, seq);
+            seq++;
+          end
+          seq = seq + 16'd300;
+          send(gc, seq);
+          seq++;
+          cw_req(gc, 8);
+        end else begin
           send(gc, seq);
           seq++;
         end
-        seq = seq + 16'd300;
         send(gc, seq);
-        seq++;
         cw_req(gc, 8);
-      end else begin
-        send(gc, seq);
-        seq++;
       end
-      send(gc, seq);
-      cw_req(gc, 8);
     end
     wait_idle();
 
@@ -1250,14 +1283,13 @@ module nightjar_oam_tb;
     gc = 4 * CIRCUITS + 100;
     enable(gc, 0, 4);
     send(gc, 0);
-    send(gc, 9);
-    send(gc, 10);
-    send(gc, 11);
-    send(gc, 12);
+    seq = 16'(lops_in[4] + 1);
+    for (int i = 0; i < 4; i++)
+      send(gc, seq + 16'(i));
     wait_idle();
     wr(a_profile(4), {16'b0, 8'd2, 8'd8});
     clocks(64);
-    send(gc, 13);
+    send(gc, seq + 16'd4);
     cw_req(gc, 8);
     gc = 7 * CIRCUITS + 100;
     enable(gc, 0, 7);
@@ -1348,10 +1380,14 @@ module nightjar_oam_tb;
     longint t;
     bit lowered_done;
     bit watch_done;
+    bit zero_done;
+    int zero[2];
+    longint zero_when;
     power_up();
     t = PASS_CYCLES;
     lowered_done = 0;
     watch_done = 0;
+    zero_done = 0;
     wr(a_profile(1), {16'b0, 8'd2, 8'd3});
     wr(a_profile(2), {16'b0, 8'd2, 8'd2});
     wr(a_profile(3), {16'b0, 8'd8, 8'd8});
@@ -1372,6 +1408,20 @@ module nightjar_oam_tb;
     wr(a_aging(3), t);
     wr(a_aging(4), t);
     wr(a_aging(6), t);
+
+    // profile 0 ages like the others once its period is set
+    zero = '{0 * CIRCUITS + 170, 7 * CIRCUITS + 341};
+    wr(a_profile(0), {16'b0, 8'd3, 8'd2});
+    wr(a_aging(0), t);
+    foreach (zero[i])
+      enable(zero[i], 16'(300 * i), 0);
+    fork
+      begin
+        foreach (zero[i])
+          wait_lops(zero[i], 6 * t, zero_when);
+        zero_done = 1;
+      end
+    join_none
 
     // lossless traffic at each profile's interval, then silence
     for (int i = 0; i < 9; i++)
@@ -1426,7 +1476,7 @@ module nightjar_oam_tb;
       @(posedge clk);
     silent_b = cycle - 1;
     watch_run(b, silent_b, 4 * t, 2, t);
-    while (!lowered_done || !watch_done)
+    while (!lowered_done || !watch_done || !zero_done)
       @(posedge clk);
 
     // control words show R while in LOPS, exit after the exit run
@@ -1464,6 +1514,7 @@ module nightjar_oam_tb;
     int gc;
     int r_seen;
     int held[$];
+    bit [7:0] held_slices;
     longint when;
     longint hold_start;
     longint transfers;
@@ -1547,23 +1598,46 @@ module nightjar_oam_tb;
     clocks(50);
     cmd_ready_mode[4] = 0;
 
-    for (int i = 0; i < 6; i++)
-      enable(5 * CIRCUITS + 200 + i, 0, 0);
-    enable(5 * CIRCUITS + 62, 0, 1);
-    enable(5 * CIRCUITS + 63, 0, 1);
-    wait_idle_flag(5 * CIRCUITS + 62, 3 * t);
-    cmd_ready_mode[5] = 2;
-    for (int i = 0; i < 60; i++) begin
-      send(5 * CIRCUITS + 200 + i % 6, 16'(i / 6), 1);
-      cw_req(5 * CIRCUITS + 62, 1);
+    // The queue of every slice is filled once circuit 170 is idle, so that its
+    // entry and that of 341 find no room. Between them the two circuit
+    // numbers have every bit at 0 and at 1, and no other aging circuit of the
+    // slice is one bit away from either.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 6; i++)
+        enable(s * CIRCUITS + 200 + i, 0, 0);
+      enable(s * CIRCUITS + 170, 0, 1);
+      enable(s * CIRCUITS + 341, 0, 1);
     end
+    held_slices = 0;
+    hold_start = cycle;
+    while (held_slices != 8'hFF && cycle - hold_start < 3 * t) begin
+      clocks(200);
+      for (int s = 0; s < SLICES; s++)
+        if (!held_slices[s]) begin
+          rd(a_rx(s * CIRCUITS + 170), w);
+          if (w[21]) begin
+            held_slices[s] = 1;
+            cmd_ready_mode[s] = 2;
+            for (int i = 0; i < 60; i++) begin
+              send(s * CIRCUITS + 200 + i % 6, 16'(i / 6), 1);
+              cw_req(s * CIRCUITS + 170, 1);
+            end
+          end
+        end
+    end
+    if (held_slices != 8'hFF)
+      fail($sformatf("idle flag of circuit 170 not set by the scan in slices %08b", ~held_slices));
     clocks(int'(2 * t + 200));
-    cmd_ready_mode[5] = 0;
-    wait_lops(5 * CIRCUITS + 62, 2 * t, when);
-    wait_lops(5 * CIRCUITS + 63, 2 * t, when);
+    for (int s = 0; s < SLICES; s++)
+      cmd_ready_mode[s] = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      wait_lops(s * CIRCUITS + 170, 2 * t, when);
+      wait_lops(s * CIRCUITS + 341, 2 * t, when);
+    end
     wait_idle();
-    for (int i = 0; i < 6; i++)
-      touch(5 * CIRCUITS + 200 + i);
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 6; i++)
+        touch(s * CIRCUITS + 200 + i);
 
     // a framer stall keeps control words flowing and stops admission
     gc = 6 * CIRCUITS + 70;
@@ -1739,6 +1813,9 @@ module nightjar_oam_tb;
     int y;
     int z;
     int v;
+    int u;
+    int written;
+    int updated;
     int offset;
     int writes_first;
     longint when;
@@ -1868,6 +1945,64 @@ module nightjar_oam_tb;
     end
     touch(v);
 
+    // host write of TX against a control word and a framer update of the
+    // same circuit, in every slice
+    for (int s = 0; s < SLICES; s++) begin
+      u = s * CIRCUITS + 34;
+      for (int i = 0; i < 6; i++) begin
+        fork
+          wr(a_tx(u), 32'(16'(1000 * s + 100 * i + 37)));
+          begin
+            clocks(i);
+            cw_req(u, 1);
+          end
+          begin
+            clocks(2 * i);
+            fr_set(u, 4'(s + i + 1));
+          end
+        join
+        fr_wait_sent();
+        wait_idle(ALARM_LATENCY);
+        rd(a_tx(u), w);
+      end
+      touch(u);
+    end
+
+    // A framer update reads the RX word of its own circuit, also when a host
+    // write of RX to another circuit of the slice takes the same frame. The
+    // written circuit carries L, R and M-RDI, the updated one none of them,
+    // and each event is popped to compare its fields.
+    drain_events();
+    for (int s = 0; s < SLICES; s++) begin
+      written = s * CIRCUITS + 36;
+      updated = s * CIRCUITS + 35;
+      enable(written, 0, 0);
+      for (int i = 0; i < 12; i++) begin
+        send(written, src_seq[written], 1, 1, 1, 2'b10);
+        src_seq[written]++;
+        wait_idle(8);
+        fork
+          begin
+            clocks(i < 4 ? 4 - i : 0);
+            wr(a_rx(written), {12'b0, 3'd0, 1'b1, src_seq[written]});
+          end
+          begin
+            clocks(i < 4 ? 0 : i - 4);
+            fr_set(updated, 4'(1 + (s + i) % 15));
+          end
+        join
+        fr_wait_sent();
+      end
+      clocks(EVENT_LATENCY);
+      for (int n = 0; n < 64; n++) begin
+        rd(A_EVENT, w);
+        if (w == 0)
+          break;
+      end
+      touch(written);
+      touch(updated);
+    end
+
     // host write of RX against a scan visit
     wr(a_profile(2), {16'b0, 8'd2, 8'd2});
     wr(a_aging(2), t);
@@ -1995,6 +2130,27 @@ module nightjar_oam_tb;
     if (irq !== 1'b0)
       fail("irq still high after every summary bit was read");
     wr(A_IRQ_ENABLE, 32'h0);
+
+    // A read clears its own summary word and no other. With the FIFOs full,
+    // a change in every word of every slice sets only its bit. The words are
+    // read in rising order, then after new changes in falling order, each
+    // twice, so that a read that clears another word either loses that
+    // word's bit or leaves the bit of its own word for the second read.
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 14; i++)
+        fr_set(s * CIRCUITS + 368 + i, 4'h3);
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < SLICES; s++)
+        for (int word = 0; word < 16; word++)
+          fr_set(s * CIRCUITS + 32 * word + (7 + 5 * s + 13 * round) % 32, 4'(5 + round));
+      fr_wait_sent();
+      clocks(ALARM_LATENCY + EVENT_LATENCY);
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 16; i++) begin
+          rd(a_slice(s, 4 * (round == 0 ? i : 15 - i)), w);
+          rd(a_slice(s, 4 * (round == 0 ? i : 15 - i)), w);
+        end
+    end
     touch(1 * CIRCUITS + 5);
     touch(0 * CIRCUITS + 5);
     touch(0 * CIRCUITS + 511);
@@ -2318,6 +2474,22 @@ module nightjar_oam_tb;
       foreach (list[i])
         check_circuit(list[i]);
     end
+
+    // a host interface reset that outlasts the core's initialization, so that
+    // the packet side waits for the reload of the profiles after it
+    fork
+      pulse(1, 3000.0);
+      begin
+        #(300.0);
+        pulse(0, 12.9);
+      end
+    join
+    foreach (list[i]) begin
+      send(list[i], 0, 1);
+      cw_req(list[i], 1);
+    end
+    wait_core_ready();
+    wait_idle();
     background_list.delete();
     final_checks();
   endtask

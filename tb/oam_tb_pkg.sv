@@ -181,6 +181,12 @@ package oam_tb_pkg;
   longint cw_b2b_sum[SLICES];
   longint cw_b2b_count[SLICES];
 
+  // First packet-side ready after a core reset, held against STATUS.core_ready.
+  // The register is read across the crossing into axi_clk, so a ready may
+  // lead it by up to READ_MARGIN cycles.
+  bit ready_watch;
+  longint ready_first_t;
+
   // workload figures
   int cmd_latency_max;
   int desc_wait_max;
@@ -1408,6 +1414,14 @@ package oam_tb_pkg;
         'h08: begin
           if (got[2] != alarm_drop_sticky && !alarm_drop_may)
             fail($sformatf("IRQ_STATUS.alarm_drop read %0d, expected %0d", got[2], alarm_drop_sticky));
+        end
+        'h04: begin
+          if (!got[0] && ready_watch && ready_first_t >= 0 && ready_first_t + READ_MARGIN <= t_a)
+            fail($sformatf("STATUS.core_ready read 0 at clk %0d, with a packet-side ready high at clk %0d after the core reset",
+                           t_a, ready_first_t));
+          // A read that raced the reset's fall may still return the old 1.
+          if (got[0] && t_a > core_rise_edge + 8)
+            ready_watch = 0;
         end
         'h10: ev_popped(got, t_r, core_epoch);
         'h14: begin
