@@ -519,6 +519,8 @@ one scan pass, while no visit is held                exactly 512 frames
 core addresses no longer accepted after ``rst_n``    16 ``clk`` cycles
 falls
 ``irq`` low after the AXI side's force begins        4 ``axi_clk`` cycles
+``STATUS.core_ready`` reading 1 after the            16 ``clk`` cycles (the status
+packet-side readies first rise                       crosses to the AXI side)
 an accepted AXI request to its response              200 ``axi_clk`` cycles
 ==================================================== ===============================
 
