@@ -52,7 +52,7 @@ from model.nightjar_model import (  # noqa: E402
 PASS_CYCLES = 3072
 
 
-# Helpers
+# Common steps
 
 def enable(model, circuit, expected=0, profile=0, slice_index=0):
     data = expected | 1 << 16 | profile << 17
