@@ -26,8 +26,8 @@ SLICE_PLACE_TARGET := place-slice
 SLICE_PLACED_ODB   := $(SLICE_RESULTS)/3_place.odb
 SLICE_LAYOUT_LOGS  := $(SLICE_LAYOUT)/logs/asap7/oam_slice/base
 
-.PHONY: outline-slice floorplan-slice place-slice abstract-slice picture-slice \
-        outline-top floorplan-top place-top picture-top check-floorplan check-floorplan-top \
+.PHONY: outline-slice floorplan-slice place-slice cts-slice route-slice finish-slice abstract-slice picture-slice \
+        outline-top floorplan-top place-top cts-top route-top finish-top picture-top check-floorplan check-floorplan-top \
         check-floorplan-cases
 
 # The outline follows the netlist's area, at the utilization and height that
@@ -41,31 +41,55 @@ $(SLICE_LAYOUT)/outline.mk: $(SLICE_NETLIST) flow/oam_slice/outline.py flow/oam_
 	          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 	    --utilization $(call slice_setting,SLICE_UTILIZATION) --core-rows $(call slice_setting,SLICE_CORE_ROWS) \
 	    --margin $(call slice_setting,SLICE_CORE_MARGIN) --halo $(call slice_setting,MACRO_ROWS_HALO_X) \
-	    --channel-min $(call slice_setting,SLICE_CHANNEL_MIN) --widening $(call slice_setting,SLICE_CENTRE_WIDENING) \
+	    --channel-min $(call slice_setting,SLICE_CHANNEL_MIN) --stack-gap $(call slice_setting,SLICE_STACK_GAP) --widening $(call slice_setting,SLICE_CENTRE_WIDENING) \
 	    --output $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(SLICE_RESULTS)/2_*; fi
 
 outline-slice: $(SLICE_LAYOUT)/outline.mk
+
+# The flow tracks dates alone, so a change in the content of any layout script,
+# setting or constraint of a level redoes that level from its floorplan.
+define layout-key
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(2)/2_* $(2)/3_* $(2)/4_* $(2)/5_* $(2)/6_*; fi
+endef
+
+$(SLICE_LAYOUT)/scripts.key: FORCE
+	$(call layout-key,$(wildcard flow/oam_slice/* flow/scan/*) constraints/oam_slice.sdc,$(SLICE_RESULTS))
 
 # The slice's results keep the netlist's date, so a new netlist redoes them all.
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) constraints/oam_slice.sdc
 	rm -f $(SLICE_RESULTS)/1_*
 	$(SLICE_SYNTH_FLOW) synth
 
-floorplan-slice: $(SLICE_LAYOUT)/outline.mk $(SLICE_RESULTS)/1_synth.odb
+floorplan-slice: $(SLICE_LAYOUT)/outline.mk $(SLICE_LAYOUT)/scripts.key $(SLICE_RESULTS)/1_synth.odb
 	$(SLICE_FLOW) floorplan
 
 place-slice: floorplan-slice
 	$(SLICE_FLOW) place
 
+cts-slice: place-slice
+	$(SLICE_FLOW) cts
+
+route-slice: cts-slice
+	$(SLICE_FLOW) route
+
+finish-slice: route-slice
+	$(SLICE_FLOW) finish
+
 # Views for the top, one corner a session, from the SDC without its driving
-# cell, which the views would otherwise count into every arc.
-$(SLICE_ABSTRACT)/oam_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/oam_slice/abstract.tcl
+# cell, which the views would otherwise count into every arc. With several
+# corners loaded, the fast view would get the slow clock-to-output.
+SLICE_ABSTRACT_SOURCE := $(SLICE_RESULTS)/$(shell sed -n 's/^export ABSTRACT_SOURCE *?= *//p' flow/oam_slice/config.mk).odb
+SLICE_VIEW = $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/oam_slice/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(1) \
+             CORNERS= CORNER=$(2) ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) SDC_VIEWS=1
+
+$(SLICE_ABSTRACT)/oam_slice.lef: $(SLICE_ABSTRACT_SOURCE) flow/oam_slice/abstract.tcl
 	@mkdir -p $(SLICE_ABSTRACT)
-	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/oam_slice/abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow \
-	    CORNERS= CORNER=WC ABSTRACT_CORNER=slow ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) SDC_VIEWS=1
-	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/oam_slice/abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast \
-	    CORNERS= CORNER=BC ABSTRACT_CORNER=fast ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) SDC_VIEWS=1
+	$(call SLICE_VIEW,slow,WC)
+	$(call SLICE_VIEW,fast,BC)
+	$(call SLICE_VIEW,typical,TC)
 
 abstract-slice: $(SLICE_ABSTRACT)/oam_slice.lef
 
@@ -95,11 +119,24 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/nightjar_oam.sdc $(SLICE_
 	rm -f $(TOP_RESULTS)/1_*
 	$(TOP_SYNTH_FLOW) synth
 
-floorplan-top: $(TOP_LAYOUT)/outline.mk $(TOP_RESULTS)/1_synth.odb
+$(TOP_LAYOUT)/scripts.key: FORCE
+	$(call layout-key,$(wildcard flow/nightjar_oam/* flow/scan/*) flow/oam_slice/report_paths.tcl \
+	    flow/oam_slice/post_global_place.tcl flow/oam_slice/post_detail_place.tcl constraints/nightjar_oam.sdc,$(TOP_RESULTS))
+
+floorplan-top: $(TOP_LAYOUT)/outline.mk $(TOP_LAYOUT)/scripts.key $(TOP_RESULTS)/1_synth.odb
 	$(TOP_FLOW) floorplan
 
 place-top: floorplan-top
 	$(TOP_FLOW) place
+
+cts-top: place-top
+	$(TOP_FLOW) cts
+
+route-top: cts-top
+	$(TOP_FLOW) route
+
+finish-top: route-top
+	$(TOP_FLOW) finish
 
 # The whole top, and its west end (column, strip and first slices) at a
 # scale where the cells show

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/nightjar_oam/synth/nightjar_oam.v"
+def = "build/nightjar_oam/layout/results/asap7/nightjar_oam/base/6_final.def"
+gds = "build/nightjar_oam/layout/results/asap7/nightjar_oam/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -67,3 +69,14 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "lops_engine"
+text = ["(word_count == 7'd127) ? word_count"]
+reason = "The stored run count never exceeds 126. The scan stores count_plus only while it is below the entry run, the packet path adds one only while the count is below the exit run less one, PROFILE refuses runs above 127, and initialization and host writes of RX clear the count, so the guard for a count of 127 is never taken."
+
+[[coverage.exclude]]
+module = "axi_lite_slave"
+text = ["default: begin"]
+reason = "The state register is reset to IDLE and every arm of the case assigns one of the six named states, so the codes 6 and 7 never occur and the default arm is never taken."

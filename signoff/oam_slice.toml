@@ -3,6 +3,8 @@ design = "designs/oam_slice.json"
 
 [files]
 synth = "build/oam_slice/synth/oam_slice.v"
+def = "build/oam_slice/layout/results/asap7/oam_slice/base/6_final.def"
+gds = "build/oam_slice/layout/results/asap7/oam_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -65,3 +67,9 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "lops_engine"
+text = ["(word_count == 7'd127) ? word_count"]
+reason = "The stored run count never exceeds 126. The scan stores count_plus only while it is below the entry run, the packet path adds one only while the count is below the exit run less one, PROFILE refuses runs above 127, and initialization and host writes of RX clear the count, so the guard for a count of 127 is never taken."

@@ -16,6 +16,7 @@ export SDC_FILE            ?= $(PROJECT_DIR)/constraints/nightjar_oam.sdc
 SLICE_ABSTRACT             ?= $(PROJECT_DIR)/build/oam_slice/abstract
 
 export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/oam_slice.lef
+export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/oam_slice/layout/results/asap7/oam_slice/base/6_final.gds
 
 # Libraries and corners
 export ASAP7_USE_VT    = RVT LVT SLVT
@@ -64,3 +65,15 @@ export SCAN_SYNC_PATTERNS = *u_sync_* u_*_reset
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# Clock tree
+# Timing is repaired after the tree, once the SDC has been read again with
+# the port budgets against the registers' mean clock arrival.
+export TIMING_SDC             = $(PROJECT_DIR)/constraints/nightjar_oam.sdc
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+                                -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10

@@ -55,6 +55,7 @@ export SLICE_PIN_PITCH     = 0.144
 # binds only for a far smaller netlist, and the utilization check then
 # reports it.
 export SLICE_CENTRE_WIDENING = 6
+export SLICE_STACK_GAP       = 0.144
 export SLICE_CHANNEL_MIN     = 10
 
 # Routing layers
@@ -78,5 +79,19 @@ export SCAN_CHAINS        = clk:0 clk:1 clk:2 clk:3
 export SCAN_SYNC_PATTERNS = *u_sync_* u_*_reset
 
 # Abstract
-# The top starts from the placed slice until the slice is routed.
-export ABSTRACT_SOURCE ?= 3_place
+# The top's views come from the routed and extracted slice.
+export ABSTRACT_SOURCE ?= 6_final
+
+# Clock tree
+# Timing is repaired after the tree, once the SDC has been read again with
+# the port budgets against the registers' mean clock arrival.
+export TIMING_SDC             = $(PROJECT_DIR)/constraints/oam_slice.sdc
+export PRE_CTS_TCL            = $(SLICE_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+                                -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# The memories want 50 ps of hold at their pins, which their model gives.
+# The margin covers the few ps that flat timing reads worse inside a block.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10

@@ -47,7 +47,12 @@ foreach memory $counters {
 # select and the update logic sit between their pins. The west bank is
 # mirrored, since every pin is on the macro's west edge (M4). Row heights keep
 # the pins on the M4 tracks (0.048 um).
+#
+# Stacked macros keep a gap of SLICE_STACK_GAP. A macro's lowest pin lies
+# 0.048 um above its edge, and a wire into it broke the M4 spacing to the
+# obstruction of the macro below when they abutted.
 set track_m4 0.048
+set stack_pitch [expr { $ram_height + $::env(SLICE_STACK_GAP) }]
 set top_y [expr { floor(($core_y1 - $ram_height) / $track_m4) * $track_m4 }]
 dict for {memory slot} $slots {
   lassign $slot pair row
@@ -59,7 +64,7 @@ dict for {memory slot} $slots {
     error "Memory $memory has [llength $banks] banks."
   }
   set x [lindex $pair_x $pair]
-  set y [expr { $top_y - $row * $ram_height }]
+  set y [expr { $top_y - $row * $stack_pitch }]
   foreach inst $banks orient {MY R0} left [list $x [expr { $x + $ram_width + [lindex $channels $pair] }]] {
     $inst setOrient $orient
     # A mirrored macro's origin is not its lower-left corner, so the location

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--margin", type=float, required=True, help="die to core, um")
     parser.add_argument("--halo", type=float, required=True, help="rows to macro, um")
     parser.add_argument("--channel-min", type=float, required=True, help="side channels, um")
+    parser.add_argument("--stack-gap", type=float, required=True, help="between stacked macros, um")
     parser.add_argument("--widening", type=float, required=True, help="of the centre channel, um")
     parser.add_argument("--macro", default="fakeram7_256x32")
     parser.add_argument("--tap", default="TAPCELL_ASAP7_75t_R")
@@ -98,7 +99,7 @@ def main():
     # pair too, since that pair has no macro there.
     core_height = args.core_rows * ROW_HEIGHT
     columns = 2 * args.pairs
-    rows_beside = math.floor((3 * macro_height + args.halo) / ROW_HEIGHT)
+    rows_beside = math.floor((3 * macro_height + 2 * args.stack_gap + args.halo) / ROW_HEIGHT)
     rows_lowest = math.floor(macro_height / ROW_HEIGHT)
     rows_below = args.core_rows - rows_beside
     target = args.utilization / 100.0
