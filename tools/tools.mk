@@ -77,3 +77,10 @@ define simulate-fails
 	    echo '$(1) with $(4) did not fail with: $(5)'; exit 1; fi
 	@echo '$(1) with $(4) fails with: $(5), as it must'
 endef
+
+# Simulator options of the own checks
+# The simulator runs a main thread beside its workers, so one worker keeps a
+# run within two threads. Gate netlists run without their specify blocks.
+SIM_WORKERS        ?= 1
+SIM_THREAD_OPTIONS  = --threads $(SIM_WORKERS) --build-threads $(SIM_WORKERS)
+SIM_GATE_OPTIONS    = -nospecify
