@@ -1,0 +1,134 @@
+"""Tests of the SLVT share and IR split checks on their own cases."""
+
+import importlib.util
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+VT_CASES = ROOT / "tests" / "cases" / "vt"
+IR_CASES = ROOT / "tests" / "cases" / "ir"
+
+
+def load(name):
+    spec = importlib.util.spec_from_file_location(name, ROOT / "scripts" / f"{name}.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+check_vt = load("check_vt")
+check_ir_split = load("check_ir_split")
+
+
+def script(name, *args):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / f"{name}.py"), *map(str, args)],
+                          capture_output=True, text=True, cwd=ROOT)
+
+
+# SLVT share
+
+def test_vt_cases_behave_as_listed(capsys):
+    assert check_vt.run_cases(str(VT_CASES / "cases.json")) == 0
+    assert "8 of 8 as expected" in capsys.readouterr().out
+
+
+def test_vt_def_counts_by_class():
+    count = check_vt.read_level(str(VT_CASES / "good_slice.def"))
+    assert count.vt == {"R": 6, "L": 1, "SL": 3}
+    assert count.physical == 4
+    assert count.macros == {"fakeram7_256x32": 2}
+
+
+def test_vt_netlist_expands_submodules():
+    count = check_vt.read_level(str(VT_CASES / "top_over.v"))
+    assert count.vt == {"R": 3, "L": 0, "SL": 4}
+    assert count.macros == {"oam_slice": 2}
+
+
+def test_vt_netlist_reads_escaped_names_and_comments():
+    count = check_vt.read_level(str(VT_CASES / "good_slice.v"))
+    assert count.vt == {"R": 5, "L": 1, "SL": 2}
+    assert count.physical == 1
+
+
+def test_vt_top_counts_each_slice_in():
+    lines, failures = check_vt.run(str(VT_CASES / "good_slice.def"), str(VT_CASES / "good_top.def"))
+    assert not failures
+    whole = [line for line in lines if "top with 8 slices" in line]
+    assert whole and "85 standard cells" in whole[0] and "SLVT 24 (28.24%)" in whole[0]
+
+
+def test_vt_taps_do_not_dilute_the_share():
+    _, failures = check_vt.run(str(VT_CASES / "slice_over.def"), None)
+    assert failures == ["the slice has 40.00% SLVT cells, limit 32%"]
+
+
+def test_vt_share_at_the_limit_passes(tmp_path):
+    cells = [f"    - c{i} INVx1_ASAP7_75t_{'SL' if i < 8 else 'R'} + PLACED ( 0 0 ) N ;" for i in range(25)]
+    layout = tmp_path / "limit.def"
+    layout.write_text("DESIGN oam_slice ;\nCOMPONENTS 25 ;\n" + "\n".join(cells) + "\nEND COMPONENTS\nEND DESIGN\n")
+    _, failures = check_vt.run(str(layout), None)
+    assert not failures
+
+
+def test_vt_command_line():
+    good = script("check_vt", "--slice", VT_CASES / "good_slice.def", "--top", VT_CASES / "good_top.def")
+    assert good.returncode == 0 and "check_vt: PASS" in good.stdout
+    bad = script("check_vt", "--slice", VT_CASES / "slice_over.def")
+    assert bad.returncode == 1 and "check_vt: FAIL, the slice has 40.00% SLVT" in bad.stdout
+    missing = script("check_vt", "--slice", VT_CASES / "absent.def")
+    assert missing.returncode == 1 and "cannot check" in missing.stdout
+
+
+def test_vt_case_runner_reports_a_miss(tmp_path, capsys):
+    cases = tmp_path / "cases.json"
+    (tmp_path / "over.def").write_text((VT_CASES / "slice_over.def").read_text())
+    cases.write_text(json.dumps([{"name": "called_good", "slice": "over.def", "expect": ""}]))
+    assert check_vt.run_cases(str(cases)) == 1
+    assert "MISSED" in capsys.readouterr().out
+
+
+# IR split
+
+def test_ir_cases_behave_as_listed(capsys):
+    assert check_ir_split.run_cases(str(IR_CASES / "cases.json")) == 0
+    assert "11 of 11 as expected" in capsys.readouterr().out
+
+
+def test_ir_reads_both_places():
+    figures = check_ir_split.read_figures(str(IR_CASES / "good_top.json"), "nightjar_oam")
+    assert figures == {"ir_drop_pct": 2.13, "ir_drop_mv": 14.91}
+
+
+def test_ir_figure_under_the_check_alone_is_taken(tmp_path):
+    report = json.loads((IR_CASES / "good_slice.json").read_text())
+    report["figures"] = {}
+    path = tmp_path / "slice.json"
+    path.write_text(json.dumps(report))
+    assert check_ir_split.read_figures(str(path), "oam_slice")["ir_drop_pct"] == 0.41
+
+
+@pytest.mark.parametrize("value", [None, -0.1, float("nan"), True])
+def test_ir_refuses_odd_values(tmp_path, value):
+    report = json.loads((IR_CASES / "good_slice.json").read_text())
+    report["figures"]["ir_drop_pct"] = value
+    report["checks"]["ir"]["figures"]["ir_drop_pct"] = value
+    path = tmp_path / "slice.json"
+    path.write_text(json.dumps(report))
+    with pytest.raises(check_ir_split.CheckError):
+        check_ir_split.read_figures(str(path), "oam_slice")
+
+
+def test_ir_command_line():
+    good = script("check_ir_split", IR_CASES / "good_slice.json", IR_CASES / "good_top.json")
+    assert good.returncode == 0 and "check_ir_split: PASS" in good.stdout
+    over = script("check_ir_split", IR_CASES / "good_slice.json", IR_CASES / "top_over.json")
+    assert over.returncode == 1 and "the top static drop 2.710% is over its 2.5% share" in over.stdout
+    missing = script("check_ir_split", IR_CASES / "slice_no_ir.json", IR_CASES / "good_top.json")
+    assert missing.returncode == 1 and "cannot check" in missing.stdout
+    alone = script("check_ir_split", IR_CASES / "good_slice.json")
+    assert alone.returncode != 0
