@@ -1,0 +1,16 @@
+// Chain 0 ends on a tie cell instead of its scan output
+module scan_case (clk, d, scan_en, test_mode, scan_in, scan_out);
+ input clk;
+ input d;
+ input scan_en;
+ input test_mode;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+
+ wire a_q, b_q;
+
+ SDFHx1_ASAP7_75t_R \u_core.a_q$_DFF_P_  (.CLK(clk), .D(d), .SE(scan_en), .SI(scan_in[0]), .QN(a_q));
+ SDFHx1_ASAP7_75t_R \u_core.b_q$_DFF_P_  (.CLK(clk), .D(a_q), .SE(scan_en), .SI(a_q), .QN(b_q));
+ TIELOx1_ASAP7_75t_R u_tie (.L(scan_out[0]));
+ SDFHx1_ASAP7_75t_R \u_core.c_q$_DFF_P_  (.CLK(clk), .D(b_q), .SE(scan_en), .SI(scan_in[1]), .QN(scan_out[1]));
+endmodule
