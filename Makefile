@@ -155,11 +155,38 @@ signoff-early: $(PLACED)/oam_slice.def $(TOP_SYNTH)/nightjar_oam.v
 	signoff run signoff/oam_slice.toml --early $(PLACED)/oam_slice.def
 	signoff run signoff/nightjar_oam.toml --early $(TOP_SYNTH)/nightjar_oam.v
 
-# Whole sign-off of every level, the slice first. It needs both routed layouts,
-# which no make target builds yet.
+# Whole sign-off
+# Both levels are built to GDS, the slice first, and each is signed off whole.
+# The own checks follow. Every step runs, its verdict goes to the verdict file,
+# and the target fails at the end if any step failed.
+VERDICTS := $(BUILD)/signoff/verdicts.tsv
+FINAL_SLICE_NETLIST = $(SLICE_RESULTS)/6_final.v
+FINAL_TOP_NETLIST   = $(TOP_RESULTS)/6_final.v
+
+define verdict
+	@log=$(BUILD)/signoff/$(1).log; \
+	if $(2) > $$log 2>&1; then status=PASS; else status=FAIL; fi; \
+	printf '%s\t%s\t%s\n' '$(1)' $$status "$$(grep -v '^\s*$$' $$log | tail -1)" >> $(VERDICTS); \
+	echo "$(1): $$status ($$log)"
+endef
+
 signoff:
-	signoff run signoff/oam_slice.toml
-	signoff run signoff/nightjar_oam.toml
+	$(MAKE) finish-slice
+	$(MAKE) abstract-slice
+	$(MAKE) finish-top
+	@mkdir -p $(dir $(VERDICTS)) && : > $(VERDICTS)
+	$(call verdict,signoff_oam_slice,signoff run signoff/oam_slice.toml -j $(SIGNOFF_JOBS))
+	$(call verdict,signoff_nightjar_oam,signoff run signoff/nightjar_oam.toml -j $(SIGNOFF_JOBS))
+	$(call verdict,flat_timing,$(MAKE) flat-timing)
+	$(call verdict,floorplan_slice,$(MAKE) check-floorplan)
+	$(call verdict,floorplan_top,$(MAKE) check-floorplan-cases check-floorplan-top)
+	$(call verdict,slvt_share,$(MAKE) check-vt)
+	$(call verdict,ir_split,$(MAKE) check-ir-split)
+	$(call verdict,xstate_rtl,$(MAKE) check-xstate)
+	$(call verdict,xstate_gates,$(MAKE) check-xstate XCHECK_LEVEL=gates \
+	    XCHECK_TOP_NETLIST=$(FINAL_TOP_NETLIST) XCHECK_SLICE_NETLIST=$(FINAL_SLICE_NETLIST))
+	$(call verdict,scan_flush,$(MAKE) scan-flush-cases scan-flush-slice scan-flush-top)
+	$(PYTHON) scripts/verdicts.py $(VERDICTS)
 
 # Tests
 UNIT := $(BUILD)/unit

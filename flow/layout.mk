@@ -27,7 +27,7 @@ SLICE_PLACED_ODB   := $(SLICE_RESULTS)/3_place.odb
 SLICE_LAYOUT_LOGS  := $(SLICE_LAYOUT)/logs/asap7/oam_slice/base
 
 .PHONY: outline-slice floorplan-slice place-slice cts-slice route-slice finish-slice abstract-slice picture-slice \
-        outline-top floorplan-top place-top cts-top route-top finish-top picture-top check-floorplan check-floorplan-top \
+        outline-top floorplan-top place-top cts-top route-top finish-top picture-top picture-slice-final picture-top-final check-floorplan check-floorplan-top \
         check-floorplan-cases
 
 # The outline follows the netlist's area, at the utilization and height that
@@ -98,6 +98,11 @@ picture-slice: $(SLICE_RESULTS)/3_place.def
 	    LEFS='$(PLATFORM_DIR)/lef/fakeram7_256x32.lef' \
 	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
 
+picture-slice-final: $(SLICE_RESULTS)/6_final.def
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=runs/oam_slice_final.png PICTURE_WIDTH=560 \
+	    LEFS='$(PLATFORM_DIR)/lef/fakeram7_256x32.lef' \
+	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
+
 # Top
 TOP_CONFIG   := $(abspath flow/nightjar_oam/config.mk)
 TOP_LAYOUT   := $(BUILD)/nightjar_oam/layout
@@ -148,6 +153,11 @@ picture-top: $(TOP_RESULTS)/3_place.def
 	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$(TOP_WEST_PICTURE) PICTURE_WIDTH=1200 \
 	    PICTURE_AREA='0 0 240 164.16' LEFS='$(abspath $(SLICE_ABSTRACT))/oam_slice.lef' \
+	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
+
+picture-top-final: $(TOP_RESULTS)/6_final.def
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=runs/nightjar_oam_final.png PICTURE_WIDTH=1600 \
+	    LEFS='$(abspath $(SLICE_ABSTRACT))/oam_slice.lef' \
 	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
 
 # Floorplan and scan targets of the placed levels

@@ -46,6 +46,17 @@ scheme = "qualified"
 from = ["u_alarm_cdc.mem*"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
+# Inputs that the interface specification declares ignored
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "the AXI PROT inputs are ignored (interface specification, Top-level ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "accesses are 32-bit words and address bits [1:0] are ignored (interface specification, Host address map)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

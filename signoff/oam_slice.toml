@@ -20,6 +20,29 @@ vars = { SDC_MODE = "shift" }
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
+# Inputs that the interface specification declares ignored
+[[allow]]
+what = "unread_input"
+names = ["pkt_desc_data[44]", "pkt_desc_data[45]", "pkt_desc_data[46]", "pkt_desc_data[47]",
+         "pkt_desc_data[48]", "pkt_desc_data[49]", "pkt_desc_data[50]", "pkt_desc_data[51]",
+         "pkt_desc_data[52]", "pkt_desc_data[53]", "pkt_desc_data[54]", "pkt_desc_data[55]",
+         "pkt_desc_data[56]", "pkt_desc_data[57]", "pkt_desc_data[58]", "pkt_desc_data[59]",
+         "pkt_desc_data[60]", "pkt_desc_data[61]", "pkt_desc_data[62]", "pkt_desc_data[63]"]
+reason = "descriptor bits [63:44] are reserved and ignored (interface specification, Descriptor)"
+
+[[allow]]
+what = "unread_input"
+names = ["pkt_cwreq_data[9]", "pkt_cwreq_data[10]", "pkt_cwreq_data[11]", "pkt_cwreq_data[12]",
+         "pkt_cwreq_data[13]", "pkt_cwreq_data[14]", "pkt_cwreq_data[15]"]
+reason = "control-word request bits [15:9] are ignored (interface specification, Control-word request and response)"
+
+[[allow]]
+what = "unread_input"
+names = ["host_req_wdata[20]", "host_req_wdata[21]", "host_req_wdata[22]", "host_req_wdata[23]",
+         "host_req_wdata[24]", "host_req_wdata[25]", "host_req_wdata[26]", "host_req_wdata[27]",
+         "host_req_wdata[28]", "host_req_wdata[29]", "host_req_wdata[30]", "host_req_wdata[31]"]
+reason = "no written field of a circuit word lies above bit 19, and written bits outside a register's fields are ignored (interface specification, Host address map)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,27 @@
+# Flat timing across the hierarchy, from both levels' sign-off runs
+
+FLAT_DIR        := $(BUILD)/flat
+FLAT_TOP_OUT    ?= $(BUILD)/signoff/nightjar_oam
+FLAT_SLICE_OUT  ?= $(BUILD)/signoff/oam_slice
+FLAT_CORNERS    ?= SS FF
+
+# The kit's libraries of one corner, every threshold voltage, and the memory
+flat_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+              AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+              SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+.PHONY: flat-timing
+flat-timing: | $(PLATFORM)
+	@mkdir -p $(FLAT_DIR)
+	@for corner in $(FLAT_CORNERS); do \
+	    case $$corner in SS) libs='$(call flat_libs,SS)';; FF) libs='$(call flat_libs,FF)';; \
+	        *) echo "flat timing: no libraries for corner $$corner"; exit 1;; esac; \
+	    env FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	        TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v \
+	        TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$$corner.spef SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
+	        FLAT_SDC=constraints/nightjar_oam.sdc FLAT_REPORT=$(FLAT_DIR)/$$corner.rpt \
+	        $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.log 2>&1 \
+	        || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \
+	    grep -h '^flat timing' $(FLAT_DIR)/$$corner.log; \
+	done
