@@ -57,6 +57,12 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "accesses are 32-bit words and address bits [1:0] are ignored (interface specification, Host address map)"
 
+# Outputs that the interface specification holds constant
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "every response is OKAY (00) or SLVERR (10), so bit 0 stays 0 (interface specification, Host address map)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
