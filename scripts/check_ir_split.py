@@ -41,6 +41,8 @@ def read_figures(path, design):
     figures = {}
     for name in FIGURES:
         values = [place[name] for place in places if isinstance(place, dict) and name in place]
+        # A check's own figures carry the value with its record state.
+        values = [value["value"] if isinstance(value, dict) and "value" in value else value for value in values]
         if not values:
             status = check.get("status") if isinstance(check, dict) else "not run"
             raise CheckError(f"{path} has no {name} (ir check: {status})")

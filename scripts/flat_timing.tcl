@@ -45,15 +45,31 @@ set_propagated_clock [all_clocks]
 
 report_parasitic_annotation -report_unannotated
 
+# Port paths count from the mean arrival over every register, the slices'
+# too, which is not the top's own reference, so register-to-register paths
+# are reported apart as well.
+proc worst {side args} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
+  if { [llength $ends] == 0 } {
+    error "flat timing: no $side path [join $args]"
+  }
+  return [expr { [[lindex $ends 0] slack] * 1e9 }]
+}
+set registers [all_registers -clock_pins]
+set figures [list \
+  setup [worst max] hold [worst min] \
+  register_setup [worst max -from $registers] register_hold [worst min -from $registers]]
+
 set report [open $::env(FLAT_REPORT) w]
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
 puts $report [format "corner %s" $::env(FLAT_CORNER)]
-puts $report [format "setup slack %.3f ns" [expr { $setup * 1e9 }]]
-puts $report [format "hold slack %.3f ns" [expr { $hold * 1e9 }]]
+foreach {name value} $figures {
+  puts $report [format "%s slack %.3f ns" [string map {_ " "} $name] $value]
+}
 close $report
 
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 >> $::env(FLAT_REPORT)
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 >> $::env(FLAT_REPORT)
-puts [format "flat timing %s: setup slack %.3f ns, hold slack %.3f ns" $::env(FLAT_CORNER) \
-  [expr { $setup * 1e9 }] [expr { $hold * 1e9 }]]
+report_checks -path_delay min -from $registers -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -digits 3 >> $::env(FLAT_REPORT)
+puts [format "flat timing %s: setup slack %.3f ns, hold slack %.3f ns; register to register: setup %.3f ns, hold %.3f ns" \
+  $::env(FLAT_CORNER) {*}[dict values $figures]]
