@@ -5,3 +5,7 @@ slice_place_02,detailed placement,0.103,0.000,,0,,13600
 top_place_02,detailed placement,-0.146,-1.135,,0,,136161
 slice_place_03,detailed placement,0.120,0.000,,0,,13600
 top_place_03,detailed placement,0.079,0.000,,0,,136161
+slice_route_01,sign-off,0.195,0.000,0.008,0,0,13600
+top_route_01,sign-off,0.054,0.000,0.008,0,20,136161
+slice_route_02,sign-off,0.195,0.000,0.008,0,0,13600
+top_route_02,sign-off,0.054,0.000,0.008,0,0,136161
