@@ -26,7 +26,7 @@ TOP_SOURCES   := $(call design_files,design.json)
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 .PHONY: unit help tech check-withdrawn synth-slice synth-top equiv-slice equiv-slice-placed \
-        check-placed-slice test ci signoff-bench signoff-early signoff FORCE
+        check-placed-slice check-freeze test ci signoff-bench signoff-early signoff FORCE
 
 help:
 	@echo 'make tech | check-withdrawn | synth-slice | synth-top | equiv-slice | test | ci | signoff-early | signoff'
@@ -147,9 +147,10 @@ equiv-slice-placed: $(EQUIV_DIR)/oam_slice_placed.pass
 # Sign-off
 SIGNOFF_JOBS ?= 8
 
+# Coverage is judged from RTL freeze on, so it runs with the bench.
 signoff-bench:
-	signoff run signoff/oam_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
-	signoff run signoff/nightjar_oam.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/oam_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
+	signoff run signoff/nightjar_oam.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
 
 signoff-early: $(PLACED)/oam_slice.def $(TOP_SYNTH)/nightjar_oam.v
 	signoff run signoff/oam_slice.toml --early $(PLACED)/oam_slice.def
@@ -199,7 +200,11 @@ unit:
 	$(call simulate-fails,clock_gate_tb,$(CLOCK_GATE_BENCH),$(UNIT)/clock_gate_wrong.log,+wrong_wiring,disabled gate passed)
 	$(call simulate,oam_slice_unit_tb,-F tb/unit/unit.f,$(UNIT)/oam_slice.log,)
 
-test: check-withdrawn unit
+# The RTL is frozen: a changed file needs a manifest line with its reason.
+check-freeze:
+	$(PYTHON) scripts/check_freeze.py
+
+test: check-withdrawn check-freeze unit check-xstate check-vt-cases check-ir-split-cases scan-trace-cases
 	$(PYTHON) -m pytest -p no:cacheprovider tests -q
 
 # Continuous integration

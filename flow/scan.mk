@@ -5,7 +5,7 @@ SCAN_DIR := $(BUILD)/scan_flush
 SCAN_SLICE_NETLIST ?= $(BUILD)/oam_slice/layout/results/asap7/oam_slice/base/6_final.v
 SCAN_TOP_NETLIST   ?= $(BUILD)/nightjar_oam/layout/results/asap7/nightjar_oam/base/6_final.v
 
-.PHONY: scan-flush-slice scan-flush-top scan-flush-cases scan-netlists-placed scan-flush-placed
+.PHONY: scan-flush-slice scan-flush-top scan-trace-cases scan-flush-cases scan-netlists-placed scan-flush-placed
 
 # Chain tracing
 SCAN_LEFS    = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -58,8 +58,11 @@ scan-flush-top: $(SCAN_MODELS) | $(PLATFORM)
 SCAN_CASES   := $(SCAN_DIR)/cases
 scan_faulty   = $(call scan_sources,cases,$(SCAN_CASES)/oam_slice_$(1).v)
 
-scan-flush-cases: $(SCAN_MODELS) | $(PLATFORM)
+# The tracer's cases need no layout, so CI runs them too.
+scan-trace-cases: | $(PLATFORM)
 	$(PYTHON) scripts/scan_chains.py --cases tests/cases/scan --lef $(SCAN_LEFS)
+
+scan-flush-cases: scan-trace-cases $(SCAN_MODELS) | $(PLATFORM)
 	@mkdir -p $(SCAN_CASES)
 	$(SCAN_TRACE) --top oam_slice --netlist $(SCAN_SLICE_NETLIST) --bench $(SCAN_CASES)/scan_design.sv \
 	    --fault cut --chain 1 --output $(SCAN_CASES)/oam_slice_cut.v | tail -2
