@@ -20,7 +20,8 @@ flat-timing: | $(PLATFORM)
 	    env FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
 	        TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v \
 	        TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$$corner.spef SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
-	        FLAT_SDC=constraints/nightjar_oam.sdc FLAT_REPORT=$(FLAT_DIR)/$$corner.rpt \
+	        FLAT_SDC=constraints/nightjar_oam.sdc TOP_PORT_SDC=$(FLAT_TOP_OUT)/timing/func/$$corner/effective.sdc \
+	        FLAT_REPORT=$(FLAT_DIR)/$$corner.rpt \
 	        $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.log 2>&1 \
 	        || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \
 	    grep -h '^flat timing' $(FLAT_DIR)/$$corner.log; \

@@ -124,24 +124,29 @@ Flat timing
 
 ``make flat-timing`` links the top's final netlist with every slice copy
 as its final netlist, reads each copy's parasitics under its own path, and
-times the functional mode at one corner per session. On the run-2 layouts:
+times the functional mode at one corner per session, with the top's
+constraints and the slice's derates on the memory. On the run-2 layouts:
 
 ============ ============== ============== ===================== =====================
 Corner       Setup (ns)     Hold (ns)      Register setup (ns)   Register hold (ns)
 ============ ============== ============== ===================== =====================
-SS           +0.031         +0.017         +0.031                +0.031
-FF           +0.293         -0.008         +0.300                +0.010
+SS           +0.054         +0.028         +0.054                +0.031
+FF           +0.265         +0.008         +0.584                +0.010
 ============ ============== ============== ===================== =====================
 
-Between registers the flat figures stay positive, and hold is 2 ps better
-than the slice's own run (+0.008 ns). The port paths read 8 ps short of
-hold at the fast corner. Flat timing takes the mean clock arrival over
-every register, the slices' too, which moves the reference of the port
-budgets to a gated register in ``u_slice7`` (271 ps against the top's own
-mean); the top's own run, whose budgets count from its own registers as
-the specification says, meets hold there by 8 ps. The flat port figure is
-listed, not waived, and the next closure run is to reference the flat port
-budgets to the top's own registers.
+The register columns take paths from a register to a register or memory
+alone, the ones that cross the hierarchy. Hold between registers is 2 ps
+better than the slice's own run (+0.008 ns), and setup equals the top's.
+
+A first version of the script read the port paths 8 ps short of hold at
+the fast corner and 23 ps short of the top's setup at the slow one. The
+SDC's helper had taken the mean clock arrival over every register that it
+saw, the slices' too, which put the reference of the port budgets on a
+gated register in ``u_slice7`` (271 ps, against the top's own mean). The
+specification counts the budgets from the top's own registers, as the
+top's sign-off run does, so the script now takes the port delays with
+their reference pins from that run's constraints as read, and the figures
+above are with them.
 
 What was not run
 ----------------
