@@ -38,7 +38,17 @@ on the crossing paths in the first try. A chain of 14 BUFx4 at the root of
 
 After each tree the SDC is read again, so that the port budgets count from
 the registers' mean clock arrival, and timing is repaired with a setup and
-a hold margin of 10 ps each.
+a hold margin of 10 ps each. Neither SDC limits the clock slew, so no own
+script measures it; the sign-off command's clock check reads 31 ps in the
+slice and 33 ps at the top at the typical corner, against its 60 ps.
+
+The top reads the slice through its abstract and a timing view for each
+corner, written from the routed and extracted slice by ``make
+abstract-slice`` in one session a corner, from the SDC without its
+driving-cell lines (``SDC_VIEWS=1``). The views' clock-to-output differs by
+corner as it should: the first entry of ``evt_pending``'s rise table reads
+343 ps at the slow corner, 234 ps at the typical and 173 ps at the fast
+one.
 
 ============================= ============== ==============================
 Tree                          Slice          Top

@@ -7,6 +7,9 @@ import math
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import own_cases  # noqa: E402
+
 # Percent of the supply
 SLICE_SHARE = 0.5
 TOP_SHARE = 2.5
@@ -76,32 +79,12 @@ def run(slice_path, top_path):
 
 def run_cases(path):
     """Every bad case must fail with the message that it expects, and a good one pass."""
-    folder = os.path.dirname(path)
-    with open(path) as text:
-        cases = json.load(text)
-    if not cases:
-        print(f"check_ir_split: no cases in {path}")
-        return 1
-    missed = 0
-    for case in cases:
+    def outcome(case, folder):
         try:
-            _, failures = run(os.path.join(folder, case["slice"]), os.path.join(folder, case["top"]))
+            return run(os.path.join(folder, case["slice"]), os.path.join(folder, case["top"]))[1]
         except (CheckError, OSError) as error:
-            failures = [f"cannot check: {error}"]
-        hits = [failure for failure in failures if case["expect"] and case["expect"] in failure]
-        if not case["expect"]:
-            if failures:
-                missed += 1
-                print(f"case {case['name']}: MISSED, a good input failed: {failures[0]}")
-            else:
-                print(f"case {case['name']}: passes, as a good input must")
-        elif hits:
-            print(f"case {case['name']}: fails as expected: {hits[0]}")
-        else:
-            missed += 1
-            print(f"case {case['name']}: MISSED, expected '{case['expect']}', got {failures or 'a pass'}")
-    print(f"check_ir_split cases: {len(cases) - missed} of {len(cases)} as expected")
-    return 1 if missed else 0
+            return [f"cannot check: {error}"]
+    return own_cases.judge("check_ir_split", path, outcome)
 
 
 def main():

@@ -2,10 +2,12 @@
 """Count the standard cells of a placed or synthesized level by threshold voltage and hold SLVT to its share."""
 
 import argparse
-import json
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import own_cases  # noqa: E402
 
 SLVT_LIMIT = 32.0
 VT_CLASSES = ("R", "L", "SL")
@@ -197,34 +199,14 @@ def run(slice_path, top_path, limit=SLVT_LIMIT):
 
 def run_cases(path):
     """Every bad case must fail with the message that it expects, and a good one pass."""
-    folder = os.path.dirname(path)
-    with open(path) as text:
-        cases = json.load(text)
-    if not cases:
-        print(f"check_vt: no cases in {path}")
-        return 1
-    missed = 0
-    for case in cases:
+    def outcome(case, folder):
         def local(name):
             return os.path.join(folder, name) if name else None
         try:
-            _, failures = run(local(case.get("slice")), local(case.get("top")))
+            return run(local(case.get("slice")), local(case.get("top")))[1]
         except (CheckError, OSError, ValueError) as error:
-            failures = [f"cannot check: {error}"]
-        hits = [failure for failure in failures if case["expect"] and case["expect"] in failure]
-        if not case["expect"]:
-            if failures:
-                missed += 1
-                print(f"case {case['name']}: MISSED, a good input failed: {failures[0]}")
-            else:
-                print(f"case {case['name']}: passes, as a good input must")
-        elif hits:
-            print(f"case {case['name']}: fails as expected: {hits[0]}")
-        else:
-            missed += 1
-            print(f"case {case['name']}: MISSED, expected '{case['expect']}', got {failures or 'a pass'}")
-    print(f"check_vt cases: {len(cases) - missed} of {len(cases)} as expected")
-    return 1 if missed else 0
+            return [f"cannot check: {error}"]
+    return own_cases.judge("check_vt", path, outcome)
 
 
 def main():
