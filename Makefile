@@ -167,7 +167,7 @@ FINAL_TOP_NETLIST   = $(TOP_RESULTS)/6_final.v
 define verdict
 	@log=$(BUILD)/signoff/$(1).log; \
 	if $(2) > $$log 2>&1; then status=PASS; else status=FAIL; fi; \
-	printf '%s\t%s\t%s\n' '$(1)' $$status "$$(grep -v '^\s*$$' $$log | tail -1)" >> $(VERDICTS); \
+	printf '%s\t%s\t%s\n' '$(1)' $$status "$$(grep -v -e '^\s*$$' -e '^make\[' $$log | tail -1)" >> $(VERDICTS); \
 	echo "$(1): $$status ($$log)"
 endef
 
