@@ -75,3 +75,7 @@ max = 6.0
 [[goal]]
 figure = "bench_cmd_latency_max_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 136161

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 13400
 
 [limits]
 ir_drop_pct = 0.5
@@ -26,3 +26,7 @@ name = "clk"
 modes = ["func"]
 period_ns = 1.111
 uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "die_area_um2"
+max = 13601
