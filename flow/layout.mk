@@ -126,7 +126,8 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/nightjar_oam.sdc $(SLICE_
 
 $(TOP_LAYOUT)/scripts.key: FORCE
 	$(call layout-key,$(wildcard flow/nightjar_oam/* flow/scan/*) flow/oam_slice/report_paths.tcl \
-	    flow/oam_slice/post_global_place.tcl flow/oam_slice/post_detail_place.tcl constraints/nightjar_oam.sdc,$(TOP_RESULTS))
+	    flow/oam_slice/post_global_place.tcl flow/oam_slice/post_detail_place.tcl flow/oam_slice/pre_global_route.tcl \
+	    constraints/nightjar_oam.sdc,$(TOP_RESULTS))
 
 floorplan-top: $(TOP_LAYOUT)/outline.mk $(TOP_LAYOUT)/scripts.key $(TOP_RESULTS)/1_synth.odb
 	$(TOP_FLOW) floorplan

@@ -92,6 +92,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
                                 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 # The memories want 50 ps of hold at their pins, which their model gives.
-# The margin covers the few ps that flat timing reads worse inside a block.
-export HOLD_SLACK_MARGIN      = 10
+# The SDC's 8 ps of hold uncertainty is the only margin here. The ECO stage
+# repairs hold on the extracted database with its own margin.
+export HOLD_SLACK_MARGIN      = 0
 export SETUP_SLACK_MARGIN     = 10
+
+# Global route
+# Hold is not repaired on the global-route estimate (pre_global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL   = $(SLICE_FLOW_DIR)/pre_global_route.tcl
