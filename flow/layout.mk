@@ -162,11 +162,12 @@ picture-top-final: $(TOP_RESULTS)/6_final.def
 	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
 
 # Floorplan and scan targets of the placed levels
-# The check first shows that it fails on each bad case.
+# The check first shows that it fails on each bad case. The supply vias at the
+# memories' pin edges are held on the routed slice too, once it exists.
 check-floorplan: check-floorplan-cases $(SLICE_RESULTS)/3_place.def
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level slice --platform $(PLATFORM_DIR) \
 	    --config flow/oam_slice/config.mk --start $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def \
-	    --pending signoff/pending
+	    $(if $(wildcard $(SLICE_RESULTS)/6_final.def),--routed $(SLICE_RESULTS)/6_final.def) --pending signoff/pending
 
 check-floorplan-top: $(TOP_RESULTS)/3_place.def
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level top --platform $(PLATFORM_DIR) \

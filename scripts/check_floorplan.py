@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its flow settings to the floorplan and scan targets."""
+"""Hold a placed level, its flow settings and the routed slice's supply vias to the floorplan and scan targets."""
 
 import argparse
 import fnmatch
@@ -17,6 +17,10 @@ TAP_CELLS = ("TAPCELL", "FILLER", "DECAP")
 EXPECTED_TOP_LAYER = {"slice": "M6", "top": "M7"}
 SLICES = 8
 ROW_HEIGHT = 0.27
+MEMORY = "fakeram7_256x32"
+PIN_LAYER = "M4"               # every signal pin of the memory, on its left edge
+PIN_EDGE_CUTS = {"V3", "V4"}   # cut layers that land on or leave M4
+PIN_EDGE_KEEP_OUT = 0.2        # um from a supply via to a memory's pins
 
 
 class CheckError(Exception):
@@ -33,6 +37,7 @@ def read_lef(paths, masters):
     for path in paths:
         master = None
         pin = None
+        layer = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -49,14 +54,42 @@ def read_lef(paths, masters):
                 elif words[0] == "SIZE":
                     master["width"], master["height"] = float(words[1]), float(words[3])
                 elif words[0] == "PIN":
-                    pin = {"direction": "", "rects": []}
+                    pin = {"direction": "", "rects": [], "layers": []}
                     master["pins"][words[1]] = pin
+                    layer = None
                 elif pin is not None and words[0] == "DIRECTION":
                     pin["direction"] = words[1]
+                elif pin is not None and words[0] == "LAYER":
+                    layer = words[1]
                 elif pin is not None and words[0] == "RECT":
                     pin["rects"].append(tuple(float(value) for value in words[1:5]))
+                    pin["layers"].append(layer)
                 elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] in master["pins"]:
                     pin = None
+
+
+def read_lef_vias(path):
+    """Fixed vias of a technology LEF, as lists of (layer, rect) in um."""
+    vias = {}
+    via = None
+    layer = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "VIA" and len(words) > 1:
+                via = vias.setdefault(words[1], [])
+                layer = None
+            elif via is None:
+                continue
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                via.append((layer, tuple(float(value) for value in words[1:5])))
+            elif words[0] == "END":
+                via = None
+    return vias
 
 
 # DEF
@@ -162,6 +195,179 @@ def read_config(path):
     return settings
 
 
+# Supply vias
+
+ORIENTATIONS = {
+    "N": lambda x, y, width, height: (x, y),
+    "S": lambda x, y, width, height: (width - x, height - y),
+    "FN": lambda x, y, width, height: (width - x, y),
+    "FS": lambda x, y, width, height: (x, height - y),
+    "W": lambda x, y, width, height: (height - y, x),
+    "E": lambda x, y, width, height: (y, width - x),
+    "FE": lambda x, y, width, height: (height - y, width - x),
+    "FW": lambda x, y, width, height: (y, x),
+}
+
+
+def oriented(rect, orient, width=0.0, height=0.0):
+    """A rect of a master in its placed frame. With no size it turns about the origin, as a via does."""
+    if orient not in ORIENTATIONS:
+        raise CheckError(f"unknown orientation {orient}")
+    x0, y0 = ORIENTATIONS[orient](rect[0], rect[1], width, height)
+    x1, y1 = ORIENTATIONS[orient](rect[2], rect[3], width, height)
+    return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+
+
+def tokens(statement):
+    return statement.replace("(", " ( ").replace(")", " ) ").replace(";", " ; ").split()
+
+
+def numbers(words):
+    return [float(word) for word in words if word not in ("(", ")")]
+
+
+def viarule_shapes(fields, scale):
+    """Shapes of a via that the DEF makes from a via rule, in um about its origin."""
+    for key in ("CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE"):
+        if key not in fields:
+            raise CheckError(f"via rule without {key}")
+    cut_x, cut_y = (float(value) / scale for value in fields["CUTSIZE"])
+    space_x, space_y = (float(value) / scale for value in fields["CUTSPACING"])
+    bottom, cut, top = fields["LAYERS"]
+    enclosure = [float(value) / scale for value in fields["ENCLOSURE"]]
+    rows, columns = (int(value) for value in fields.get("ROWCOL", ("1", "1")))
+    origin_x, origin_y = (float(value) / scale for value in fields.get("ORIGIN", ("0", "0")))
+    offset = [float(value) / scale for value in fields.get("OFFSET", ("0",) * 4)]
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+    shapes = [(cut, (origin_x - half_x, origin_y - half_y, origin_x + half_x, origin_y + half_y))]
+    for layer, (enclose_x, enclose_y), (shift_x, shift_y) in ((bottom, enclosure[0:2], offset[0:2]),
+                                                              (top, enclosure[2:4], offset[2:4])):
+        centre_x, centre_y = origin_x + shift_x, origin_y + shift_y
+        shapes.append((layer, (centre_x - half_x - enclose_x, centre_y - half_y - enclose_y,
+                               centre_x + half_x + enclose_x, centre_y + half_y + enclose_y)))
+    return shapes
+
+
+def read_def_vias(path, scale):
+    """Vias that a DEF defines in its VIAS section, as lists of (layer, rect) in um."""
+    vias = {}
+    try:
+        statements = list(def_statements(path, "VIAS"))
+    except CheckError:
+        return vias
+    for statement in statements:
+        words = tokens(statement)
+        if len(words) < 2 or words[0] != "-":
+            raise CheckError(f"cannot read the via {statement[:60]}")
+        clauses = [clause.split() for clause in " ".join(words[2:]).rstrip(" ;").split("+") if clause.strip()]
+        shapes = []
+        fields = {}
+        layer = None
+        for clause in clauses:
+            key = clause[0]
+            if key in ("RECT", "POLYGON"):
+                layer = clause[1]
+                values = numbers(clause[2:])
+            elif key == "MASK" and layer is not None:
+                values = numbers(clause[2:])
+            else:
+                fields[key] = clause[1:]
+                layer = None
+                continue
+            if values:
+                xs, ys = values[0::2], values[1::2]
+                shapes.append((layer, (min(xs) / scale, min(ys) / scale, max(xs) / scale, max(ys) / scale)))
+        if "VIARULE" in fields:
+            shapes = viarule_shapes(fields, scale)
+        if not shapes:
+            raise CheckError(f"the via {words[1]} has no shapes")
+        vias[words[1]] = shapes
+    return vias
+
+
+ROUTING_KEYS = ("ROUTED", "FIXED", "COVER", "SHIELD")
+
+
+def supply_vias(path, scale, via_shapes):
+    """Every via in the special wiring of the supply nets, with its shapes in um."""
+    found = []
+    supply_nets = 0
+    for statement in def_statements(path, "SPECIALNETS"):
+        words = tokens(statement)
+        if "USE" not in words or words[words.index("USE") + 1] not in ("POWER", "GROUND"):
+            continue
+        supply_nets += 1
+        net = words[1]
+        position = words.index("+")
+        routing = False
+        point = None
+        while position < len(words):
+            word = words[position]
+            if word == ";":
+                break
+            if word == "+":
+                key = words[position + 1]
+                if key in ROUTING_KEYS:
+                    routing = True
+                    position += 3 if key == "SHIELD" else 2
+                    position += 2
+                    point = None
+                elif routing and key in ("SHAPE", "MASK", "STYLE"):
+                    position += 3
+                elif routing and key in ("RECT", "POLYGON"):
+                    position += 3
+                    while position < len(words) and words[position] == "(":
+                        position += words.index(")", position) - position + 1
+                else:
+                    routing = False
+                    position += 2
+                    while position < len(words) and words[position] not in ("+", ";"):
+                        position += 1
+                continue
+            if not routing:
+                position += 1
+                continue
+            if word == "NEW":
+                position += 3
+                point = None
+            elif word == "MASK":
+                position += 2
+            elif word == "(":
+                end = words.index(")", position)
+                values = words[position + 1:end]
+                x = point[0] if values[0] == "*" and point else float(values[0]) / scale
+                y = point[1] if values[1] == "*" and point else float(values[1]) / scale
+                point = (x, y)
+                position = end + 1
+            else:
+                if word not in via_shapes:
+                    raise CheckError(f"{net}: {word} is neither a via of the DEF nor of the technology LEF")
+                if point is None:
+                    raise CheckError(f"{net}: the via {word} has no point")
+                position += 1
+                orient = "N"
+                if position < len(words) and words[position] in ORIENTATIONS:
+                    orient = words[position]
+                    position += 1
+                repeat = (1, 1, 0.0, 0.0)
+                if position < len(words) and words[position] == "DO":
+                    repeat = (int(words[position + 1]), int(words[position + 3]),
+                              float(words[position + 5]) / scale, float(words[position + 6]) / scale)
+                    position += 7
+                for column in range(repeat[0]):
+                    for row in range(repeat[1]):
+                        x = point[0] + column * repeat[2]
+                        y = point[1] + row * repeat[3]
+                        shapes = [(layer, oriented(rect, orient)) for layer, rect in via_shapes[word]]
+                        shapes = [(layer, (rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y))
+                                  for layer, rect in shapes]
+                        found.append({"net": net, "via": word, "x": x, "y": y, "shapes": shapes})
+    if supply_nets == 0:
+        raise CheckError(f"{path} has no special net of USE POWER or GROUND")
+    return found
+
+
 # Geometry
 
 def component_box(component, masters):
@@ -199,7 +405,7 @@ def nearest_edge(design, x, y):
 
 KEYS = {"utilization": "utilization", "keep-outs": "keepouts", "taps": "taps", "orientation": "orientation",
         "pin sides": "pins", "routing layers": "layers", "channels": "channels",
-        "SLVT share": "slvt", "scan chains": "chains"}
+        "SLVT share": "slvt", "scan chains": "chains", "pin-edge vias": "pinvias"}
 
 
 def read_pending(path):
@@ -218,11 +424,13 @@ class Report:
     def __init__(self, quiet=False):
         self.failures = []
         self.failed_checks = []
+        self.counts = {}
         self.quiet = quiet
 
     def check(self, name, problems, summary):
         if problems:
             self.failed_checks.append(name)
+            self.counts[name] = len(problems)
             for problem in problems[:12]:
                 self.failures.append(f"{name}: {problem}")
             if len(problems) > 12:
@@ -482,6 +690,81 @@ def check_slvt(report, placed):
     report.check("SLVT share", problems, f"{share:.1f}% of {len(cells)} cells")
 
 
+def memory_pin_columns(path, masters, scale):
+    """The box around each memory's signal pins, placed."""
+    master = masters.get(MEMORY)
+    if master is None:
+        raise CheckError(f"no LEF for {MEMORY}")
+    rects = [rect for pin in master["pins"].values() if pin["direction"] != "INOUT"
+             for layer, rect in zip(pin["layers"], pin["rects"]) if layer == PIN_LAYER]
+    if not rects:
+        raise CheckError(f"{MEMORY} has no signal pins on {PIN_LAYER}")
+    column = (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects), max(r[3] for r in rects))
+    placement = re.compile(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
+    columns = {}
+    for statement in def_statements(path, "COMPONENTS"):
+        words = statement.split()
+        if words[2] != MEMORY:
+            continue
+        found = placement.search(statement)
+        if not found:
+            raise CheckError(f"{plain(words[1])} is not placed")
+        x, y = int(found.group(1)) / scale, int(found.group(2)) / scale
+        box = oriented(column, found.group(3), master["width"], master["height"])
+        columns[plain(words[1])] = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+    return columns
+
+
+def def_units(path):
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                return float(words[3])
+            if words and words[0] == "COMPONENTS":
+                break
+    raise CheckError(f"{path} has no UNITS")
+
+
+def rect_distance(a, b):
+    dx = max(0.0, b[0] - a[2], a[0] - b[2])
+    dy = max(0.0, b[1] - a[3], a[1] - b[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def check_pin_edge_vias(report, layouts, masters, tech_vias):
+    """No supply via on V3 or V4 comes within PIN_EDGE_KEEP_OUT of a memory's pin column."""
+    problems = []
+    summaries = []
+    for stage, path in layouts:
+        if not os.path.exists(path):
+            raise CheckError(f"{path} does not exist")
+        scale = def_units(path)
+        via_shapes = dict(tech_vias)
+        via_shapes.update(read_def_vias(path, scale))
+        columns = memory_pin_columns(path, masters, scale)
+        if not columns:
+            raise CheckError(f"{path} has no {MEMORY}")
+        vias = [via for via in supply_vias(path, scale, via_shapes)
+                if PIN_EDGE_CUTS & {layer for layer, rect in via["shapes"]}]
+        if not vias:
+            raise CheckError(f"{path} has no supply via on {' or '.join(sorted(PIN_EDGE_CUTS))}")
+        nearest = (float("inf"), "")
+        for via in vias:
+            for memory, column in columns.items():
+                distance = min(rect_distance(rect, column) for layer, rect in via["shapes"])
+                if distance < nearest[0]:
+                    nearest = (distance, memory)
+                if distance < PIN_EDGE_KEEP_OUT - 1e-6:
+                    problems.append(f"{stage}: {via['net']} via {via['via']} at ({via['x']:.3f}, {via['y']:.3f}) "
+                                    f"comes {distance:.3f} um from the pins of {memory}, "
+                                    f"keep-out {PIN_EDGE_KEEP_OUT} um")
+        summaries.append(f"{stage}, {len(vias)} supply vias on {' or '.join(sorted(PIN_EDGE_CUTS))} beside "
+                         f"{len(columns)} memories, nearest {nearest[0]:.3f} um from the pins of {nearest[1]}")
+    report.check("pin-edge vias", problems,
+                 "; ".join(summaries) + f", keep-out {PIN_EDGE_KEEP_OUT} um")
+
+
 # Chains
 
 class Netlist:
@@ -694,12 +977,13 @@ def check_chains(report, placed, masters, settings, placed_path):
 
 # Driver
 
-def run(level, platform, config, start_path, placed_path, extra_lefs, quiet=False):
+def run(level, platform, config, start_path, placed_path, extra_lefs, quiet=False, routed_path=None):
     masters = {}
     lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs.append(os.path.join(platform, "lef", "fakeram7_256x32.lef"))
     lefs += extra_lefs
-    for lef in lefs:
+    tech_lef = os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
+    for lef in lefs + [tech_lef]:
         if not os.path.exists(lef):
             raise CheckError(f"{lef} does not exist")
     read_lef(lefs, masters)
@@ -723,6 +1007,9 @@ def run(level, platform, config, start_path, placed_path, extra_lefs, quiet=Fals
         check_channels(report, placed, masters)
     check_slvt(report, placed)
     check_chains(report, placed, masters, settings, placed_path)
+    if level == "slice":
+        layouts = [("placed", placed_path)] + ([("routed", routed_path)] if routed_path else [])
+        check_pin_edge_vias(report, layouts, masters, read_lef_vias(tech_lef))
     return report
 
 
@@ -737,9 +1024,10 @@ def run_cases(folder, platform):
         with open(os.path.join(case, "case.json")) as text:
             spec = json.load(text)
         lefs = [os.path.join(case, lef) for lef in spec.get("lefs", [])]
+        routed = os.path.join(case, spec["routed"]) if spec.get("routed") else None
         try:
             report = run(spec["level"], platform, os.path.join(case, "config.mk"), None,
-                         os.path.join(case, "placed.def"), lefs, quiet=True)
+                         os.path.join(case, "placed.def"), lefs, quiet=True, routed_path=routed)
             failures = report.failures
         except CheckError as error:
             failures = [f"input: {error}"]
@@ -766,6 +1054,7 @@ def main():
     parser.add_argument("--config")
     parser.add_argument("--start", help="DEF after the floorplan, with taps")
     parser.add_argument("--placed", help="DEF after placement")
+    parser.add_argument("--routed", help="DEF after routing, of the slice")
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs beyond the platform's")
     parser.add_argument("--cases", help="folder of bad inputs, each of which must fail")
     parser.add_argument("--pending", help="the project's list of open items")
@@ -775,8 +1064,11 @@ def main():
         sys.exit(run_cases(args.cases, args.platform))
     if not (args.level and args.config and args.placed):
         parser.error("--level, --config and --placed are needed")
+    if args.routed and args.level != "slice":
+        parser.error("--routed is read for the slice only")
     try:
-        report = run(args.level, args.platform, args.config, args.start, args.placed, args.lef)
+        report = run(args.level, args.platform, args.config, args.start, args.placed, args.lef,
+                     routed_path=args.routed)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"check_floorplan: FAIL, cannot check: {error}")
         sys.exit(1)
@@ -792,7 +1084,8 @@ def main():
     for key in open_keys:
         print(f"check_floorplan: OPEN {key}: {pending[key]}")
     if unlisted or stale:
-        print(f"check_floorplan: FAIL, {len(unlisted)} problems in the {args.level} and {len(stale)} stale pending rows")
+        count = sum(report.counts[name] for name in report.failed_checks if prefix + KEYS[name] not in pending)
+        print(f"check_floorplan: FAIL, {count} problems in the {args.level} and {len(stale)} stale pending rows")
         for failure in unlisted:
             print(f"  {failure}")
         sys.exit(1)

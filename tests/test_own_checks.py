@@ -1,7 +1,8 @@
-"""Tests of the SLVT share and IR split checks on their own cases."""
+"""Tests of the SLVT share, IR split and floorplan checks on their own cases."""
 
 import importlib.util
 import json
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -11,6 +12,8 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 VT_CASES = ROOT / "tests" / "cases" / "vt"
 IR_CASES = ROOT / "tests" / "cases" / "ir"
+FLOORPLAN_CASES = ROOT / "tests" / "cases" / "floorplan"
+PLATFORM = Path(os.environ.get("PLATFORM_DIR", ROOT / "build" / "platform" / "asap7"))
 
 
 def load(name):
@@ -22,6 +25,7 @@ def load(name):
 
 check_vt = load("check_vt")
 check_ir_split = load("check_ir_split")
+check_floorplan = load("check_floorplan")
 
 
 def script(name, *args):
@@ -132,3 +136,105 @@ def test_ir_command_line():
     assert missing.returncode == 1 and "cannot check" in missing.stdout
     alone = script("check_ir_split", IR_CASES / "good_slice.json")
     assert alone.returncode != 0
+
+
+# Floorplan: supply vias at the memories' pin edges
+
+MEMORY_LEF = """MACRO fakeram7_256x32
+  CLASS BLOCK ;
+  SIZE 8.36 BY 42 ;
+  PIN rd_out[0]
+    DIRECTION OUTPUT ;
+    PORT
+      LAYER M4 ;
+        RECT 0 0.048 0.024 0.072 ;
+    END
+  END rd_out[0]
+  PIN clk
+    DIRECTION INPUT ;
+    PORT
+      LAYER M4 ;
+        RECT 0 41.424 0.024 41.448 ;
+    END
+  END clk
+  PIN VDD
+    DIRECTION INOUT ;
+    PORT
+      LAYER M4 ;
+        RECT 0.048 0.384 8.312 0.48 ;
+    END
+  END VDD
+END fakeram7_256x32
+"""
+
+
+def supply_def(tmp_path, wiring, vias=""):
+    layout = tmp_path / "slice.def"
+    layout.write_text("UNITS DISTANCE MICRONS 1000 ;\n" + vias
+                      + "COMPONENTS 2 ;\n"
+                      "    - west fakeram7_256x32 + FIXED ( 1000 2000 ) FN ;\n"
+                      "    - east fakeram7_256x32 + FIXED ( 20000 2000 ) N ;\n"
+                      "END COMPONENTS\nSPECIALNETS 1 ;\n"
+                      f"    - VSS ( * VSS ) + USE GROUND\n      + ROUTED {wiring} ;\nEND SPECIALNETS\n")
+    return str(layout)
+
+
+def memory_masters(tmp_path):
+    lef = tmp_path / "memory.lef"
+    lef.write_text(MEMORY_LEF)
+    masters = {}
+    check_floorplan.read_lef([str(lef)], masters)
+    return masters
+
+
+def test_floorplan_cases_behave_as_listed(capsys):
+    assert check_floorplan.run_cases(str(FLOORPLAN_CASES), str(PLATFORM)) == 0
+    assert "22 of 22 as expected" in capsys.readouterr().out
+
+
+def test_floorplan_pin_columns_follow_the_orientation(tmp_path):
+    layout = supply_def(tmp_path, "M5 0 + SHAPE STRIPE ( 5000 3000 ) VIA45")
+    columns = check_floorplan.memory_pin_columns(layout, memory_masters(tmp_path), 1000.0)
+    assert [round(value, 3) for value in columns["west"]] == [9.336, 2.048, 9.36, 43.448]
+    assert [round(value, 3) for value in columns["east"]] == [20.0, 2.048, 20.024, 43.448]
+
+
+def test_floorplan_via_rule_shapes():
+    vias = check_floorplan.read_def_vias(str(FLOORPLAN_CASES / "good_slice" / "placed.def"), 1000.0)
+    shapes = dict(vias["via5_6_120_288_1_2_58_322"])
+    assert [round(value, 3) for value in shapes["M5"]] == [-0.06, -0.144, 0.06, 0.144]
+    assert [round(value, 3) for value in shapes["V5"]] == [-0.041, -0.144, 0.041, 0.144]
+
+
+def test_floorplan_supply_vias_read_repeats_turns_and_stars(tmp_path):
+    cut = [("M4", (-0.05, -0.01, 0.05, 0.01)), ("V4", (-0.01, -0.01, 0.01, 0.01))]
+    layout = supply_def(tmp_path, "M4 0 + SHAPE STRIPE ( 9000 3000 ) VIA45 W DO 2 BY 1 STEP 100 0 "
+                                  "NEW M5 120 + SHAPE STRIPE ( 4000 3000 ) ( * 9000 ) VIA45")
+    vias = check_floorplan.supply_vias(layout, 1000.0, {"VIA45": cut})
+    assert [(round(v["x"], 3), round(v["y"], 3)) for v in vias] == [(9.0, 3.0), (9.1, 3.0), (4.0, 9.0)]
+    assert [round(value, 3) for value in dict(vias[0]["shapes"])["M4"]] == [8.99, 2.95, 9.01, 3.05]
+
+
+def test_floorplan_unknown_via_cannot_be_checked(tmp_path):
+    layout = supply_def(tmp_path, "M4 0 + SHAPE STRIPE ( 9000 3000 ) VIA_NOWHERE")
+    with pytest.raises(check_floorplan.CheckError, match="VIA_NOWHERE"):
+        check_floorplan.supply_vias(layout, 1000.0, {})
+
+
+def test_floorplan_layout_without_supply_wiring_cannot_be_checked(tmp_path):
+    layout = tmp_path / "bare.def"
+    layout.write_text("UNITS DISTANCE MICRONS 1000 ;\nCOMPONENTS 0 ;\nEND COMPONENTS\n")
+    with pytest.raises(check_floorplan.CheckError, match="no SPECIALNETS"):
+        check_floorplan.supply_vias(str(layout), 1000.0, {})
+
+
+def test_floorplan_command_line_reads_the_routed_slice():
+    case = FLOORPLAN_CASES / "pin_edge_via_routed"
+    common = ["--platform", PLATFORM, "--config", case / "config.mk", "--placed", case / "placed.def"]
+    placed = script("check_floorplan", "--level", "slice", *common)
+    assert placed.returncode == 0 and "check_floorplan: PASS" in placed.stdout
+    routed = script("check_floorplan", "--level", "slice", *common, "--routed", case / "routed.def")
+    assert routed.returncode == 1
+    assert "routed: VSS via VIA45_1_2_58_58 at (9.400, 17.016) comes 0.000 um" in routed.stdout
+    top = script("check_floorplan", "--level", "top", *common, "--routed", case / "routed.def")
+    assert top.returncode != 0 and "--routed is read for the slice only" in top.stderr

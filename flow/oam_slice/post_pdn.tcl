@@ -23,21 +23,33 @@ puts [format "Utilization at start: %.2f%% (cells and taps %.1f um2, macros %.1f
 # Vias beside the memories' pins
 # A memory's M4 supply stripes end 24 nm short of its pin column, and a via
 # that an M5 strap lands on a stripe's end comes within 39 nm of the pins,
-# where M4 needs 40 nm. Vias within 0.2 um of a memory's pin edge are taken
-# out; each stripe keeps its vias to the other straps.
+# where M4 needs 40 nm. Every M4 via whose shape comes within 0.2 um of the
+# box round a memory's signal pins is taken out; each stripe keeps its vias
+# to the other straps.
 set units [$block getDbUnitsPerMicron]
 set keep_out [expr { int(0.2 * $units) }]
-set pin_edges {}
+set pin_zones {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "fakeram7_256x32" } {
     continue
   }
-  set box [$inst getBBox]
-  if { [$inst getOrient] eq "MY" } {
-    lappend pin_edges [list [expr { [$box xMax] - $keep_out }] [$box xMax] [$box yMin] [$box yMax]]
-  } else {
-    lappend pin_edges [list [$box xMin] [expr { [$box xMin] + $keep_out }] [$box yMin] [$box yMax]]
+  set x0 {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} || [llength [[$iterm getMTerm] getMPins]] == 0 } {
+      continue
+    }
+    set box [$iterm getBBox]
+    if { $x0 eq {} } {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr { min($x0, [$box xMin]) }]
+      set y0 [expr { min($y0, [$box yMin]) }]
+      set x1 [expr { max($x1, [$box xMax]) }]
+      set y1 [expr { max($y1, [$box yMax]) }]
+    }
   }
+  lappend pin_zones [list [expr { $x0 - $keep_out }] [expr { $y0 - $keep_out }] \
+                          [expr { $x1 + $keep_out }] [expr { $y1 + $keep_out }]]
 }
 set removed 0
 foreach net_name {VDD VSS} {
@@ -53,11 +65,9 @@ foreach net_name {VDD VSS} {
       if { [[$via getBottomLayer] getName] ne "M4" } {
         continue
       }
-      set x [expr { ([$sbox xMin] + [$sbox xMax]) / 2 }]
-      set y [expr { ([$sbox yMin] + [$sbox yMax]) / 2 }]
-      foreach edge $pin_edges {
-        lassign $edge x0 x1 y0 y1
-        if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      foreach zone $pin_zones {
+        lassign $zone x0 y0 x1 y1
+        if { [$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1 } {
           odb::dbSBox_destroy $sbox
           incr removed
           break

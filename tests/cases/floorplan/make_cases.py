@@ -39,6 +39,40 @@ def add_taps(design):
             design["components"][f"TAP_{index}_{step}"] = ["TAPCELL_ASAP7_75t_R", left, y, "N"]
 
 
+# Vias of the slice's grid, in the forms that the flow writes them: cut rects,
+# a via rule, and a fixed via of the technology LEF (VIA23).
+VIAS = {
+    "VIA34_1_2_58_52": "+ RECT M3 ( -40 -17 ) ( 40 17 ) + RECT M4 ( -46 -12 ) ( 46 12 ) "
+                       "+ RECT V3 ( 17 -12 ) ( 35 12 ) + RECT V3 ( -35 -12 ) ( -17 12 )",
+    "VIA45_1_2_58_58": "+ RECT M4 ( -52 -12 ) ( 52 12 ) + RECT M5 ( -60 -23 ) ( 60 23 ) "
+                       "+ RECT V4 ( 17 -12 ) ( 41 12 ) + RECT V4 ( -41 -12 ) ( -17 12 )",
+    "via5_6_120_288_1_2_58_322": "+ VIARULE M6_M5widePWR1p152 + CUTSIZE 24 288 + LAYERS M5 V5 M6 "
+                                 "+ CUTSPACING 34 34 + ENCLOSURE 19 0 0 0 + ROWCOL 1 2",
+}
+
+
+def add_supply(design):
+    """M5 straps over the west memory with vias onto its M4 supply stripes, and a rail stack."""
+    macro_y = design["components"][r"u_tx_state.g_bank\[0\].u_macro"][2]
+    design["vias"] = dict(VIAS)
+    design["stripes"] = [
+        ["VDD", "M5", 0.12, (5.0, macro_y), (5.0, macro_y + RAM_HEIGHT)],
+        ["VSS", "M5", 0.12, (9.1, macro_y), (9.1, macro_y + RAM_HEIGHT)],
+        ["VSS", "M5", 0.12, (40.0, 1.08), (40.0, 14.0)],
+        ["VSS", "M6", 0.288, (30.0, 10.0), (50.0, 10.0)],
+    ]
+    design["supply_vias"] = [
+        ["VDD", "M4", 5.0, macro_y + 0.432, "VIA45_1_2_58_58"],
+        ["VDD", "M4", 5.0, macro_y + 1.2, "VIA45_1_2_58_58"],
+        ["VSS", "M4", 9.1, macro_y + 0.816, "VIA45_1_2_58_58"],
+        ["VSS", "M4", 9.1, macro_y + 1.584, "VIA45_1_2_58_58"],
+        ["VSS", "M2", 40.0, 5.4, "VIA23"],
+        ["VSS", "M3", 40.0, 5.4, "VIA34_1_2_58_52"],
+        ["VSS", "M4", 40.0, 5.4, "VIA45_1_2_58_58"],
+        ["VSS", "M5", 40.0, 10.0, "via5_6_120_288_1_2_58_322"],
+    ]
+
+
 def slice_design():
     core_x0, core_y0 = 1.08, 1.08
     macro_y = 16.2
@@ -86,6 +120,7 @@ def slice_design():
         },
     }
     add_taps(design)
+    add_supply(design)
     config = {
         "SLICE_UTILIZATION": None,
         "MACRO_ROWS_HALO_X": "2",
@@ -187,6 +222,11 @@ def write_def(design, path):
     for index, (x, y, sites) in enumerate(design["rows"]):
         orient = "N" if round(y / ROW) % 2 == 0 else "FS"
         lines.append(f"ROW ROW_{index} asap7sc7p5t {um(x)} {um(y)} {orient} DO {sites} BY 1 STEP {um(SITE)} 0 ;")
+    if design.get("vias"):
+        lines.append(f"VIAS {len(design['vias'])} ;")
+        for name, shapes in design["vias"].items():
+            lines.append(f"    - {name} {shapes} ;")
+        lines.append("END VIAS")
     lines.append(f"COMPONENTS {len(design['components'])} ;")
     for name, (master, x, y, orient) in design["components"].items():
         status = "FIXED" if master.startswith(("fakeram", "oam_slice")) else "PLACED"
@@ -203,6 +243,16 @@ def write_def(design, path):
         lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
         lines.append(f"      + PORT + LAYER {layer} {shape} + PLACED ( {um(x)} {um(y)} ) N ;")
     lines.append("END PINS")
+    if design.get("supply_vias"):
+        lines.append("SPECIALNETS 2 ;")
+        for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+            wires = [f"{layer} {um(width)} + SHAPE STRIPE ( {um(a[0])} {um(a[1])} ) ( {um(b[0])} {um(b[1])} )"
+                     for name, layer, width, a, b in design["stripes"] if name == net]
+            wires += [f"{layer} 0 + SHAPE STRIPE ( {um(x)} {um(y)} ) {via}"
+                      for name, layer, x, y, via in design["supply_vias"] if name == net]
+            lines.append(f"    - {net} ( * {net} ) + USE {use}")
+            lines.append("      + ROUTED " + "\n      NEW ".join(wires) + " ;")
+        lines.append("END SPECIALNETS")
     lines.append(f"NETS {len(design['nets'])} ;")
     for name, pins in design["nets"].items():
         connections = " ".join(f"( {owner} {pin} )" for owner, pin in pins)
@@ -223,15 +273,19 @@ def slice_utilization(design):
     return 100 * used / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
-def write_case(name, level, expect, design, config, lef=None):
+def write_case(name, level, expect, design, config, lef=None, routed=None):
     folder = os.path.join(HERE, name)
     os.makedirs(folder, exist_ok=True)
     write_def(design, os.path.join(folder, "placed.def"))
+    if routed:
+        write_def(routed, os.path.join(folder, "routed.def"))
     with open(os.path.join(folder, "config.mk"), "w") as out:
         out.write(HEADER)
         for key, value in config.items():
             out.write(f"export {key} = {value}\n")
     spec = {"level": level, "expect": expect}
+    if routed:
+        spec["routed"] = "routed.def"
     if lef:
         with open(os.path.join(folder, "oam_slice.lef"), "w") as out:
             out.write(HEADER + lef)
@@ -249,15 +303,19 @@ def main():
     base, base_config = slice_design()
     base_config["SLICE_UTILIZATION"] = f"{slice_utilization(base):.1f}"
 
-    def slice_case(name, expect, change=None, config_change=None):
+    def slice_case(name, expect, change=None, config_change=None, routed_change=None):
         design, config = copy.deepcopy(base), dict(base_config)
         if change:
             change(design)
         if config_change:
             config.update(config_change)
-        write_case(name, "slice", expect, design, config)
+        routed = None
+        if routed_change:
+            routed = copy.deepcopy(design)
+            routed_change(routed)
+        write_case(name, "slice", expect, design, config, routed=routed)
 
-    slice_case("good_slice", "")
+    slice_case("good_slice", "", routed_change=lambda d: None)
     slice_case("utilization", "utilization at start is", config_change={"SLICE_UTILIZATION": "52"})
     slice_case("keepout", "lies in the keep-out of",
                lambda d: d["components"][r"u_host.count\[0\]"].__setitem__(1, 10.26))
@@ -331,6 +389,14 @@ def main():
         design["nets"]["sync2"] = [(output, "QN"), (stage, "SI")]
         design["nets"]["sync1"] = [(stage, "QN"), (output, "D"), ("PIN", "scan_out[0]")]
     slice_case("sync_first_stage", "a synchronizer's first stage", first_stage_last)
+
+    def via_on_pin_edge(design):
+        # The VSS via beside the west memory's pins moves onto its pin column.
+        design["supply_vias"][2][2] = 9.4
+    slice_case("pin_edge_via", "placed: VSS via VIA45_1_2_58_58 at (9.400, 17.016) comes 0.000 um "
+               r"from the pins of u_tx_state.g_bank[0].u_macro", via_on_pin_edge)
+    slice_case("pin_edge_via_routed", "routed: VSS via VIA45_1_2_58_58 at (9.400, 17.016)",
+               routed_change=via_on_pin_edge)
 
     # A missing layout is a failure, never a pass.
     slice_case("no_layout", "does not exist")
