@@ -10,12 +10,19 @@ six cases (S-1 to S-6), whose outcomes now stand in the interface
 specification. The plan and the specification were changed as the table
 says.
 
-The last column names the testbench run (``+test=NAME``), the flow run or
-the check that covers each case. All twelve testbench runs pass on the RTL
-of commit f47113b, in the simulator and in the sign-off command's bench
-check. The placement runs are recorded in ``runs/``. Rows that name the
-sign-off command's ir, slack or clocks checks are still to be shown, since
-no level has been routed, and "open" marks a case that has no test yet.
+The last column names what covers each case: a testbench run
+(``+test=NAME``), a check of the sign-off command, one of the project's
+own checks by its make target, or a run record in ``runs/``. Both levels
+were routed and signed off whole in the first full pass, and every
+sign-off check named below passed in its run 2 at commit 801b5f3 (route_01
+run 2), which also gave the sign-off figures quoted. In the same runs the
+twelve testbench runs passed at both levels, on the RTL in the bench check
+and on the synthesized and final netlists in the gate simulation check.
+``make signoff`` on a clean checkout of commit b098aa0 repeated both whole
+runs and ran the own checks, and every step passed. The Murphi models
+named below were run with ``make model``, as the protocol models document
+gives under Results. "Open" marks a case, or the part of one, that no test
+or run covers yet.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +44,13 @@ no level has been routed, and "open" marks a case that has no test yet.
      - The egress path reads ``rx_state`` in s1, and host reads keep s4.
        The enable moved to ``rx_state``. The response leaves 5 edges after
        its request, and R shows LOPS as written by earlier frames.
-     - ``lops`` (entry by a gap), ``aging`` (entry by silence), R checked
-       in the control words of both. The pipeline model has the egress
-       client.
+     - ``lops`` (entry by a gap) and ``aging`` (entry by silence). The
+       scoreboard checks R of every control word against the LOPS state, and
+       the agent checks that each response comes exactly 5 edges after its
+       request. ``defects`` counts R in three words after a gap entry and in
+       two after a scan entry. Every run fails on a scan command for a circuit
+       that is not enabled. The slot-table pipeline model checks that R sees
+       the LOPS updates of earlier frames.
    * - DR-2
      - A circuit goes silent and the scan puts it into LOPS. Commands were
        sent only per descriptor, and none arrives, so the framer never
@@ -49,8 +60,12 @@ no level has been routed, and "open" marks a case that has no test yet.
        ``scan = 1``. The queue takes up to two commands a frame, admission
        keeps room for both sources, and a visit that finds no room is
        retried in the next frame.
-     - ``aging`` (one circuit silent, with ``fr_cmd_ready`` high and
-       then low at the moment of entry, then a whole slice silent)
+     - ``aging`` (scan entries with ``fr_cmd_ready`` high), ``defects``
+       (``fr_cmd_ready`` low at the moment of entry, with the command held on
+       ``fr_cmd_data``, and the command queues of all eight slices full when
+       circuits 170 and 341 enter), ``overflow`` (all 512 circuits of slice 0
+       silent). Every scan command is checked against the ticked passes, and an
+       entry that is overdue fails the run.
    * - DR-3
      - A descriptor accepted just after the ingress read slot waited a
        frame and got its command 9 or 10 edges after the transfer. Packets
@@ -60,8 +75,11 @@ no level has been routed, and "open" marks a case that has no test yet.
        the read slot, and ``pkt_desc_ready`` only while the command queue
        has room. Latency counts from the transfer, 4 edges, or 5 behind a
        scan command.
-     - ``workload``, with random gaps of 6 and 7 cycles, reports
-       ``cmd_latency_max_cycles`` and the longest wait for ready
+     - ``workload`` (150 offers a slice with random gaps of 6 and 7 cycles,
+       then 120 back to back) reports ``cmd_latency_max_cycles`` 4 and
+       ``ready_wait_max_cycles`` 5 (route_01 run 2). In every run a command
+       must come at edge 4, or 5 behind a scan command, while ``fr_cmd_ready``
+       is high, and a ready that is high twice in one frame fails.
    * - DR-4
      - One port fails and its 512 circuits enter LOPS within one scan pass
        (3.4 us), while the host pops about one event per AXI read. A flop
@@ -72,9 +90,10 @@ no level has been routed, and "open" marks a case that has no test yet.
        never stalls the slice. An event that finds it full only sets its
        circuit's bit, ``IRQ_STATUS.overflow`` is the OR of all bits, and
        the host reads 16 clear-on-read summary words a slice.
-     - ``overflow`` (one slice and then every slice silenced, slow pops,
-       every change seen by event or summary bit, admission still one a
-       frame)
+     - ``overflow`` (all 512 circuits of slice 0 and eight in each other slice
+       silenced while the host pops one event every 300 cycles). Every change
+       must reach the host by event or summary bit, and all 512 scan entries
+       must still come in time with the FIFO full.
    * - DR-5
      - With one aging period for all circuits, a 250 us tick lets a
        circuit that sends every 1 ms count 2 or 3 missing packets with
@@ -85,9 +104,10 @@ no level has been routed, and "open" marks a case that has no test yet.
        a missing packet only in a pass in which the circuit's profile
        ticked. The specification states how scan counts and gaps combine
        (see S-1).
-     - ``aging`` (two profiles with intervals 4:1 apart, scaled down,
-       lossless traffic gives no entry, silence gives entry after exactly
-       the programmed run)
+     - ``aging`` (profiles 1 and 2 with aging periods of 3,072 and 12,288
+       cycles, 4:1 apart and scaled down). Lossless traffic at each profile's
+       interval gives no entry. After silence the run count must climb one step
+       per ticked pass, and LOPS is entered after exactly the programmed run.
    * - DR-6
      - Both Gray pointers of the alarm FIFO are at 3 and ``alarm_rst_n``
        alone sets the write pointer to 0. The read side sees 5 entries and
@@ -97,10 +117,15 @@ no level has been routed, and "open" marks a case that has no test yet.
      - A reset of either side holds both halves in reset through cross
        synchronizers, and both are released together. The minimum length
        of ``rst_n`` covers four ``alarm_clk`` cycles.
-     - ``reset_alarm`` (each reset alone at its minimum length, with 0, 1,
-       3 and 4 entries and in each ``clk`` cycle of a pointer transfer, no
-       update applied twice), ``reset_core``, sign-off crossings check of
-       nightjar_oam
+     - ``reset_alarm`` (twelve trials, ``alarm_rst_n`` alone in eight and
+       ``rst_n`` alone in four, each at its minimum of 12.9 ns, with 0, 1, 3 or
+       4 updates in the crossing). Every TX status read after the reset must be
+       one that the framer's recent updates allow, and the next framer scan
+       must repair all of them. The sign-off crossings check of nightjar_oam
+       (route_01 run 2) sees the synchronizers of the Gray pointers and of the
+       reset handshake, and leaves Gray coding to the bench. A reset in each
+       ``clk`` cycle of a pointer transfer is open, since the runs drop it at
+       random points.
    * - DR-7
      - The framer reported LOS on 300 circuits long ago and sends only
        changes. ``rst_n`` alone clears ``tx_state``, so their control
@@ -111,9 +136,11 @@ no level has been routed, and "open" marks a case that has no test yet.
        bounded rate (the interface specification, section Framer alarm
        update), so a lost or reset status is repaired within one framer
        scan after the block is ready again.
-     - ``reset_core`` (standing alarms, ``rst_n`` alone, then control-word
-       requests, L and M right within one scan), ``reset_all`` (the same at
-       the peak update rate)
+     - ``reset_core`` (twelve standing alarms, ``rst_n`` alone six times),
+       ``alarm`` (standing alarms across a core reset, then updates at the
+       framer's full rate through each of the three resets). Once one whole
+       framer scan has passed after a reset, a control word for each of those
+       circuits must carry the L and M of the framer's status.
    * - DR-8
      - ``rst_n`` during an AXI read of slice 7 drops the request, and the
        AXI side, not in reset, never raises RVALID. A control-word request
@@ -127,10 +154,17 @@ no level has been routed, and "open" marks a case that has no test yet.
        leave initialization. The packet processor resets its request
        tracking with ``rst_n`` (integration notes). The clear-on-read loss
        is stated in the specification.
-     - ``reset_core``, ``reset_axi``, ``reset_all`` (each reset in each
-       cycle of the AXI and control-word round trips, every accepted AXI
-       request answered within the specification's bound, LOPS after
-       ``rst_n`` following the programmed profile)
+     - ``reset_core`` (``rst_n`` 0 to 3, 8 to 11 and 16 to 19 cycles into an RX
+       write or a counter read of slice 7, and a programmed entry run of 3
+       still in force after every reset), ``reset_axi`` (``axi_rst_n`` 0 to 21
+       cycles into eight reads and writes), ``reset_all`` (all three resets
+       overlapping in random order, and an AXI reset that outlasts the core's
+       initialization). Every accepted AXI request must be answered within 200
+       ``axi_clk`` cycles, and no core address may be accepted from 16 cycles
+       after ``rst_n`` falls. The reset points are a sample, not every cycle of
+       the round trips. The control word lost at E + 2 rests on the packet
+       processor's reset (integration notes), which no run of the block can
+       show.
    * - DR-9
      - ``rst_n`` falls 150 ps before an edge while a command is loaded.
        The synchronizer's clear reaches the flops over about 100 ps, so
@@ -141,9 +175,16 @@ no level has been routed, and "open" marks a case that has no test yet.
        is a timed path. Every valid and ready is forced low from the second
        stage, one cycle before the logic resets. Every flop, the
        synchronizers included, is a scan flop.
-     - ``reset_core``, ``reset_axi``, ``reset_alarm``, ``reset_all`` (each
-       reset dropped at random points within a cycle), four-state reset
-       simulation
+     - ``reset_core``, ``reset_axi``, ``reset_alarm`` and ``reset_all`` drop
+       each reset at a random point within a cycle, and every valid and ready
+       output must stay low while its reset holds it. The four-state reset
+       simulation (``make check-xstate``, on the RTL and with
+       ``XCHECK_LEVEL=gates`` on the final netlists) passed in ``make signoff``
+       at b098aa0. The paths from the synchronizers are timed in the sign-off
+       slack check of both levels (route_01 run 2). Every flop is a scan flop
+       on a chain in the floorplan check of both levels, and the scan flush
+       shifts all 16,394 flops of the final netlists (both in ``make signoff``
+       at b098aa0).
    * - DR-10
      - 16 macros at 1.5 mW over 0.0166 mm2 is 1.45 W/mm2 before the logic
        and about 2 W/mm2 with it. With one source point per feed 50 um
@@ -153,9 +194,12 @@ no level has been routed, and "open" marks a case that has no test yet.
      - The limits give 0.5% to the slice and 2.5% to the top. Feeds are
        16 um wide connections on the M9 straps, modelled as points along
        them. M7 straps over every slice, wide M8 and M9 straps.
-     - sign-off ir check of oam_slice and of nightjar_oam. The top's grid
-       analysis on its first floorplan, with each slice at its measured
-       power, is open.
+     - Sign-off ir check of oam_slice and of nightjar_oam (route_01 run 2),
+       0.167% and 1.595% against 0.5% and 2.5%. Both are estimates, since the
+       memory's power comes from its typical-only view. The top's run takes
+       each slice at the power of the slice's own run (a note of its power
+       check). ``make check-ir-split`` reads both drops from the sign-off
+       reports and passed in ``make signoff`` at b098aa0.
    * - DR-11
      - 64 alarm updates on 64 consecutive ``alarm_clk`` cycles outrun a
        drain of one a frame. With host writes taking the s3 and s5 pair of
@@ -167,22 +211,27 @@ no level has been routed, and "open" marks a case that has no test yet.
        updates go ahead of host writes in ``tx_state``, with a two-entry
        hold per slice. An update beyond the rate is dropped and counted,
        and the next framer scan repairs it.
-     - ``alarm`` (updates on consecutive cycles for one slice, the drop
-       count, then control words right after one more scan)
+     - ``alarm`` (64 updates to slice 3 on consecutive ``alarm_clk`` cycles).
+       The rise of ``ALARM_DROPS`` may not exceed the updates lost,
+       ``SLICE_STATUS.alarm_hold_overflow`` must be set exactly when the slice
+       dropped some, and after one more framer scan the control words of the 64
+       circuits must carry the right L and M. ``host`` (a host write of TX
+       against a framer update of the same circuit, both kept).
    * - M-1
      - Host reads in s1 and s4 fall between a read and its write.
      - minor
      - The host port serves one request at a time and acknowledges a write
        after its write slot. The specification states what a read sees.
-     - ``host`` (a host read and a host write to the circuit that the
-       ingress path is updating), pipeline model
+     - ``host`` (host reads and writes of circuits that packets, control words
+       and framer updates are using), slot-table pipeline model
    * - M-2
      - The ``rx_state`` fields leave only 7 bits for the run count.
      - minor
      - Gaps add with saturation at 127, runs above 127 are refused by the
        registers, and comparisons are greater-or-equal.
-     - ``lops`` (a threshold lowered in mid-run), ``host`` (refused
-       values)
+     - ``lops`` (refused PROFILE values, thresholds lowered in mid-run). The
+       saturation at 127 can't be reached and is excluded from coverage
+       (coverage_01).
    * - M-3
      - The kit's model of the 256x32 macro ORs the write data and drives X
        after a cycle with the chip enable low.
@@ -196,8 +245,10 @@ no level has been routed, and "open" marks a case that has no test yet.
      - minor
      - Each synchronizer's stages are stitched in order, and no chain ends
        on a first stage.
-     - scan shift simulation of nightjar_oam, sign-off crossings check of
-       nightjar_oam
+     - Scan chains item of the floorplan check of both levels (stages in order
+       and no chain ending on a first stage, on the placed netlists) and the
+       scan flush of the final netlists, both in ``make signoff`` at b098aa0.
+       The sign-off crossings check does not search mode ``shift``.
    * - M-5
      - Clock gates with their test enable on ``test_mode`` leave their
        enable logic untested.
@@ -205,14 +256,16 @@ no level has been routed, and "open" marks a case that has no test yet.
      - The test enable is ``scan_en`` (see S-6). The flow's constraints
        leave ``scan_en`` and ``test_mode`` free, so shift hold is
        repaired.
-     - sign-off timing check of both levels in mode ``shift``
+     - Sign-off slack check of both levels in mode ``shift`` at every corner
+       (route_01 run 2)
    * - M-6
      - ``axi_clk`` as a clock generated from ``clk`` would be 20 ns in
        shift.
      - minor
      - The shift constraints create it as a separate 10 ns clock, and
        the integration notes say the chip bypasses the divider in test.
-     - sign-off timing check of nightjar_oam in mode ``shift``
+     - Sign-off slack and clocks checks of nightjar_oam in mode ``shift``
+       (route_01 run 2)
    * - M-7
      - The bridge cannot tell from the release of a reset which ``clk``
        edge is aligned with an ``axi_clk`` edge.
@@ -226,15 +279,20 @@ no level has been routed, and "open" marks a case that has no test yet.
      - minor
      - No clear crosses. The drop count stays in the alarm domain and is
        read through a synchronized Gray count.
-     - ``alarm``, ``reset_alarm``, sign-off crossings check of
-       nightjar_oam
+     - ``alarm`` (``ALARM_DROPS`` read against the drops), ``reset_alarm``, and
+       the sign-off crossings check of nightjar_oam (route_01 run 2), which
+       sees the drop count's synchronizer and leaves its Gray coding to the
+       bench
    * - M-9
      - A scan pass takes at least 3,072 cycles, so a shorter aging period
        would tick more often than a pass can count.
      - minor
      - Aging periods below 3,072 cycles are refused, and ticks stay
        pending while the scan is held.
-     - ``host`` (refused values), ``aging``
+     - ``lops`` (AGING writes of 1 and 3,071 refused, 3,072 taken), ``aging``.
+       ``defects`` holds the scan for longer than an aging period, but the
+       bench widens its bounds over a hold, so a tick lost there need not fail.
+       Ticks pending while the scan is held are open.
    * - M-10
      - One stray sequence number far ahead would make every following
        packet look late.
@@ -247,30 +305,36 @@ no level has been routed, and "open" marks a case that has no test yet.
      - minor
      - ``test_mode`` holds the chip enables off. The plan, section Scan,
        states the capture coverage lost around the bank select.
-     - open
+     - open (no run checks the chip enables in shift)
    * - M-12
      - The cell limits are twice the requirement's estimates (50,000 and
        28,000).
      - minor
-     - No change. The limit is a ceiling against runaway synthesis, since
-       synthesis settings alone move the count by half. The sizing is set
-       from trial synthesis to come nearest 25,000 a slice, and the count
-       is reported against the requirement's estimate.
-     - synthesis run of oam_slice and of nightjar_oam
+     - The limit is a ceiling against runaway synthesis, since synthesis
+       settings alone move the count by half. After the first full pass
+       the slice's limit was corrected to twice its measured 6,700 cells
+       (13,400), and the top's stays at 28,000.
+     - Sign-off size check of both levels (route_01 run 2, 6,651 and 10,092
+       cells from synthesis), synthesis record synth_01
    * - M-13
      - 18 um channels lose their outer 2 um to the macro halos, which can
        leave rows beside the macros too far from a tap.
      - minor
      - Taps are placed by script and the tap distance is checked beside
        the macros.
-     - placement run of oam_slice, floorplan check of oam_slice
+     - slice_place_02 (section Halos and taps), taps item of the floorplan
+       check of oam_slice (every row piece within 20.0 um of a tap, in
+       ``make signoff`` at b098aa0)
    * - M-14
      - About 344 macro input nets a slice need hold buffers (some 1,700
        cells), and the kit's separate macro tree clocks the macros early.
      - minor
      - The macros' clock pins hang on the register tree, and the hold
        buffers are counted in the slice's size.
-     - clock tree run of oam_slice
+     - route_01, section Clock trees. Each memory gets a BUFx8 of its own from
+       the net of its nearest leaf buffer, so it sees the registers' insertion
+       delay, and the 536 and 365 hold buffers are among the slice's 8,326
+       routed cells.
    * - M-15
      - At N = 8 a slice has 20 macros, a seventh column and a longer
        outline.
@@ -283,20 +347,23 @@ no level has been routed, and "open" marks a case that has no test yet.
        sign-off command.
      - minor
      - A target check of the project measures them.
-     - target check of oam_slice and of nightjar_oam
+     - ``make check-floorplan check-floorplan-top check-vt``, all passed in
+       ``make signoff`` at b098aa0
    * - M-17
      - The number of wires in the south strip was not written down.
      - minor
      - Events and profiles travel through the pipes, and the plan, section
        Floorplan, counts the wires at the west end.
-     - global routing run of nightjar_oam
+     - top_place_02 (global routing with no overflow), route_01 (no router
+       marker at the top)
    * - M-18
      - Slack on the memory paths rests on a typical-only model of the
        macro.
      - minor
      - Those slacks are marked as estimates. No better fix is possible,
        because the kit has no slow or fast view of the macro.
-     - sign-off timing check of oam_slice
+     - Sign-off slack check of oam_slice (route_01 run 2). The figures that
+       rest on these paths are given as estimates.
    * - S-1
      - The aging scan counts a silent circuit's missing packets, and the
        gap of the next packet counts the same packets again, so LOPS is
@@ -304,39 +371,53 @@ no level has been routed, and "open" marks a case that has no test yet.
      - serious
      - The gap and the scan's count are compared (the larger against the
        entry run), never added, and the arriving packet clears the run.
-     - ``lops``, ``aging``, and the reference model's test
+     - ``lops``, ``aging`` (packet 99, 100 to 104 lost and 105 on time, at
+       entry runs of 8 and 6), the reference model's test with its variant that
+       adds the counts and must fail (``make test``), and the ``add_gap``
+       variant of the sequence model (``make model``)
    * - S-2
      - A framer stall closed admission for control-word requests too, so
        egress stopped with the framer.
      - serious
      - ``pkt_cwreq_ready`` depends only on its admission cycle and on
        reset and initialization.
-     - ``defects`` (``fr_cmd_ready`` held low with control-word requests
-       flowing)
+     - ``defects`` (``fr_cmd_ready`` held low in slice 6 with 100 descriptors
+       and 100 control-word requests offered). At least 95 requests must be
+       taken in 600 cycles, and no descriptor may be admitted in the 300 cycles
+       after the command queue has filled.
    * - S-3
      - A change that arrives while the host is serving an overflow is left
        without an interrupt.
      - serious
      - The overflow interrupt is the OR of every changed bit, and a bit
        that is set while its word is read stays set.
-     - ``overflow``
+     - ``overflow`` (a change to summary word 0 while the host reads the later
+       words keeps ``IRQ_STATUS.overflow`` and ``irq`` high until word 0 is
+       read again). A set in the very cycle of its own word's read is shown
+       only by the models, so it is open for the RTL.
    * - S-4
      - After an AXI reset of minimum length, the response of an old read
        could answer a new read.
      - serious
      - The core side of the bridge completes and discards the access in
        flight, and core addresses are not accepted until it is idle.
-     - ``reset_axi``
+     - ``reset_axi`` (after each of eight AXI resets, the first read must
+       return the RX word of its own address, not an old response)
    * - S-5
      - Ready was released one cycle before the logic left reset.
      - serious
      - Valid and ready outputs are forced low while the second or the
        third synchronizer stage is low.
-     - ``reset_core``, ``reset_axi``, ``reset_all``
+     - ``reset_core``, ``reset_all`` (packets and control-word requests offered
+       in the first cycle after the reset, each of which must get its command
+       or response), with every valid and ready checked low while the reset
+       holds them. ``reset_axi`` checks the AXI readies and valids the same
+       way.
    * - S-6
      - Clock gates had two different test enables.
      - minor
      - ``scan_en`` is the test enable of every clock gate.
-     - the clock-gate bench (a disabled gate stays closed in capture
-       with ``test_mode`` high and ``scan_en`` low, and the check fails
-       when the test enable is wired to ``test_mode``)
+     - The clock-gate bench (``make unit``, part of ``make test``). A disabled
+       gate stays closed in capture with ``test_mode`` high and ``scan_en``
+       low, and a second run with the test enable wired to ``test_mode`` must
+       fail.
