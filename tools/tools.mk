@@ -10,6 +10,11 @@ TOOL_THREADS ?= 4
 # The flow runs on the router's OpenROAD command line.
 export OPENROAD_EXE ?= $(shell command -v $(PNR))
 
+# Hold repair pads only the ends that miss its margin. Without the option the
+# router's repair also keeps slack in hand at ends that already meet it, and
+# it padded thousands of paths that met hold.
+export HOLD_REPAIR_ARGS ?= -hold_missed_only
+
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(TOOL_THREADS)
 
 TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version | head -1)
