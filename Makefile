@@ -157,12 +157,13 @@ signoff-early: $(PLACED)/oam_slice.def $(TOP_SYNTH)/nightjar_oam.v
 	signoff run signoff/nightjar_oam.toml --early $(TOP_SYNTH)/nightjar_oam.v
 
 # Whole sign-off
-# Both levels are built to GDS, the slice first, and each is signed off whole.
+# Both levels are built to GDS and through their timing ECO, the slice first,
+# and each is signed off whole.
 # The own checks follow. Every step runs, its verdict goes to the verdict file,
 # and the target fails at the end if any step failed.
 VERDICTS := $(BUILD)/signoff/verdicts.tsv
-FINAL_SLICE_NETLIST = $(SLICE_RESULTS)/6_final.v
-FINAL_TOP_NETLIST   = $(TOP_RESULTS)/6_final.v
+FINAL_SLICE_NETLIST = $(SLICE_FINAL)/6_final.v
+FINAL_TOP_NETLIST   = $(TOP_FINAL)/6_final.v
 
 define verdict
 	@log=$(BUILD)/signoff/$(1).log; \
@@ -172,9 +173,9 @@ define verdict
 endef
 
 signoff:
-	$(MAKE) finish-slice
+	$(MAKE) eco-slice
 	$(MAKE) abstract-slice
-	$(MAKE) finish-top
+	$(MAKE) eco-top
 	@mkdir -p $(dir $(VERDICTS)) && : > $(VERDICTS)
 	$(call verdict,signoff_oam_slice,signoff run signoff/oam_slice.toml -j $(SIGNOFF_JOBS))
 	$(call verdict,signoff_nightjar_oam,signoff run signoff/nightjar_oam.toml -j $(SIGNOFF_JOBS))

@@ -58,8 +58,8 @@ check-xstate-cases:
 	$(call simulate-fails,xcheck_tb,$(filter-out rtl/top/irq_ctrl.sv,$(XCHECK_RTL)) $(XCHECK_MUTANT) $(XCHECK_BENCH),$(XCHECK_DIR)/irq_ctrl_drop_unreset.log,$(SIM_THREAD_OPTIONS),control output irq is x)
 
 # SLVT share of both final layouts
-VT_SLICE_LAYOUT ?= $(SLICE_RESULTS)/6_final.def
-VT_TOP_LAYOUT   ?= $(TOP_RESULTS)/6_final.def
+VT_SLICE_LAYOUT ?= $(SLICE_FINAL)/6_final.def
+VT_TOP_LAYOUT   ?= $(TOP_FINAL)/6_final.def
 
 check-vt: check-vt-cases
 	$(PYTHON) scripts/check_vt.py --slice $(VT_SLICE_LAYOUT) --top $(VT_TOP_LAYOUT)

@@ -22,6 +22,9 @@ SLICE_SYNTH_FLOW = $(ORFS_FLOW) DESIGN_CONFIG=$(SLICE_CONFIG) SYNTH_NETLIST_FILE
 SLICE_FLOW       = $(SLICE_SYNTH_FLOW) \
                    -o $(abspath $(SLICE_RESULTS))/1_2_yosys.v -o $(abspath $(SLICE_RESULTS))/1_2_yosys.sdc
 
+# The routed slice after its timing ECO (flow/eco.mk)
+SLICE_FINAL := $(SLICE_LAYOUT)/results/asap7/oam_slice/eco
+
 SLICE_PLACE_TARGET := place-slice
 SLICE_PLACED_ODB   := $(SLICE_RESULTS)/3_place.odb
 SLICE_LAYOUT_LOGS  := $(SLICE_LAYOUT)/logs/asap7/oam_slice/base
@@ -56,7 +59,7 @@ define layout-key
 endef
 
 $(SLICE_LAYOUT)/scripts.key: FORCE
-	$(call layout-key,$(wildcard flow/oam_slice/* flow/scan/*) constraints/oam_slice.sdc,$(SLICE_RESULTS))
+	$(call layout-key,$(wildcard flow/oam_slice/* flow/scan/*) constraints/oam_slice.sdc tools/tools.mk,$(SLICE_RESULTS))
 
 # The slice's results keep the netlist's date, so a new netlist redoes them all.
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) constraints/oam_slice.sdc
@@ -81,9 +84,18 @@ finish-slice: route-slice
 # Views for the top, one corner a session, from the SDC without its driving
 # cell, which the views would otherwise count into every arc. With several
 # corners loaded, the fast view would get the slow clock-to-output.
-SLICE_ABSTRACT_SOURCE := $(SLICE_RESULTS)/$(shell sed -n 's/^export ABSTRACT_SOURCE *?= *//p' flow/oam_slice/config.mk).odb
-SLICE_VIEW = $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/oam_slice/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(1) \
+# A routed source is the ECO's result, an earlier stage the flow's own.
+SLICE_ABSTRACT_STAGE   := $(shell sed -n 's/^export ABSTRACT_SOURCE *?= *//p' flow/oam_slice/config.mk)
+SLICE_ABSTRACT_VARIANT := $(if $(filter 6_final,$(SLICE_ABSTRACT_STAGE)),eco,base)
+SLICE_ABSTRACT_SOURCE  := $(SLICE_RESULTS)/../$(SLICE_ABSTRACT_VARIANT)/$(SLICE_ABSTRACT_STAGE).odb
+SLICE_VIEW = $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_ABSTRACT_VARIANT) run RUN_SCRIPT=$(abspath flow/oam_slice/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(1) \
              CORNERS= CORNER=$(2) ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) SDC_VIEWS=1
+
+# The ECO keeps its own dates, so only a missing result is made from here.
+ifeq ($(SLICE_ABSTRACT_VARIANT),eco)
+$(SLICE_ABSTRACT_SOURCE):
+	$(MAKE) eco-slice
+endif
 
 $(SLICE_ABSTRACT)/oam_slice.lef: $(SLICE_ABSTRACT_SOURCE) flow/oam_slice/abstract.tcl
 	@mkdir -p $(SLICE_ABSTRACT)
@@ -98,7 +110,7 @@ picture-slice: $(SLICE_RESULTS)/3_place.def
 	    LEFS='$(PLATFORM_DIR)/lef/fakeram7_256x32.lef' \
 	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
 
-picture-slice-final: $(SLICE_RESULTS)/6_final.def
+picture-slice-final: $(SLICE_FINAL)/6_final.def
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=runs/oam_slice_final.png PICTURE_WIDTH=560 \
 	    LEFS='$(PLATFORM_DIR)/lef/fakeram7_256x32.lef' \
 	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
@@ -107,6 +119,7 @@ picture-slice-final: $(SLICE_RESULTS)/6_final.def
 TOP_CONFIG   := $(abspath flow/nightjar_oam/config.mk)
 TOP_LAYOUT   := $(BUILD)/nightjar_oam/layout
 TOP_RESULTS  := $(TOP_LAYOUT)/results/asap7/nightjar_oam/base
+TOP_FINAL    := $(TOP_LAYOUT)/results/asap7/nightjar_oam/eco
 TOP_NETLIST  ?= $(BUILD)/nightjar_oam/synth/nightjar_oam.v
 TOP_SYNTH_FLOW = $(ORFS_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
                  SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT))
@@ -127,7 +140,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/nightjar_oam.sdc $(SLICE_
 $(TOP_LAYOUT)/scripts.key: FORCE
 	$(call layout-key,$(wildcard flow/nightjar_oam/* flow/scan/*) flow/oam_slice/report_paths.tcl \
 	    flow/oam_slice/post_global_place.tcl flow/oam_slice/post_detail_place.tcl flow/oam_slice/pre_global_route.tcl \
-	    constraints/nightjar_oam.sdc,$(TOP_RESULTS))
+	    constraints/nightjar_oam.sdc tools/tools.mk,$(TOP_RESULTS))
 
 floorplan-top: $(TOP_LAYOUT)/outline.mk $(TOP_LAYOUT)/scripts.key $(TOP_RESULTS)/1_synth.odb
 	$(TOP_FLOW) floorplan
@@ -156,7 +169,7 @@ picture-top: $(TOP_RESULTS)/3_place.def
 	    PICTURE_AREA='0 0 240 164.16' LEFS='$(abspath $(SLICE_ABSTRACT))/oam_slice.lef' \
 	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
 
-picture-top-final: $(TOP_RESULTS)/6_final.def
+picture-top-final: $(TOP_FINAL)/6_final.def
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=runs/nightjar_oam_final.png PICTURE_WIDTH=1600 \
 	    LEFS='$(abspath $(SLICE_ABSTRACT))/oam_slice.lef' \
 	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
@@ -167,7 +180,7 @@ picture-top-final: $(TOP_RESULTS)/6_final.def
 check-floorplan: check-floorplan-cases $(SLICE_RESULTS)/3_place.def
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level slice --platform $(PLATFORM_DIR) \
 	    --config flow/oam_slice/config.mk --start $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def \
-	    $(if $(wildcard $(SLICE_RESULTS)/6_final.def),--routed $(SLICE_RESULTS)/6_final.def) --pending signoff/pending
+	    $(if $(wildcard $(SLICE_FINAL)/6_final.def),--routed $(SLICE_FINAL)/6_final.def) --pending signoff/pending
 
 check-floorplan-top: $(TOP_RESULTS)/3_place.def
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level top --platform $(PLATFORM_DIR) \

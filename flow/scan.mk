@@ -2,8 +2,8 @@
 
 SCAN_DIR := $(BUILD)/scan_flush
 
-SCAN_SLICE_NETLIST ?= $(BUILD)/oam_slice/layout/results/asap7/oam_slice/base/6_final.v
-SCAN_TOP_NETLIST   ?= $(BUILD)/nightjar_oam/layout/results/asap7/nightjar_oam/base/6_final.v
+SCAN_SLICE_NETLIST ?= $(BUILD)/oam_slice/layout/results/asap7/oam_slice/eco/6_final.v
+SCAN_TOP_NETLIST   ?= $(BUILD)/nightjar_oam/layout/results/asap7/nightjar_oam/eco/6_final.v
 
 .PHONY: scan-flush-slice scan-flush-top scan-trace-cases scan-flush-cases scan-netlists-placed scan-flush-placed
 

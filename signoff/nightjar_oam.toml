@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/nightjar_oam/synth/nightjar_oam.v"
-def = "build/nightjar_oam/layout/results/asap7/nightjar_oam/base/6_final.def"
-gds = "build/nightjar_oam/layout/results/asap7/nightjar_oam/base/6_final.gds"
+def = "build/nightjar_oam/layout/results/asap7/nightjar_oam/eco/6_final.def"
+gds = "build/nightjar_oam/layout/results/asap7/nightjar_oam/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +23,7 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "oam_slice"
 lef = "build/oam_slice/abstract/oam_slice.lef"
-gds = "build/oam_slice/layout/results/asap7/oam_slice/base/6_final.gds"
+gds = "build/oam_slice/layout/results/asap7/oam_slice/eco/6_final.gds"
 lib = { slow = "build/oam_slice/abstract/oam_slice_slow.lib", typical = "build/oam_slice/abstract/oam_slice_typical.lib", fast = "build/oam_slice/abstract/oam_slice_fast.lib" }
 
 [[crossing]]

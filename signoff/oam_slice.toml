@@ -3,8 +3,8 @@ design = "designs/oam_slice.json"
 
 [files]
 synth = "build/oam_slice/synth/oam_slice.v"
-def = "build/oam_slice/layout/results/asap7/oam_slice/base/6_final.def"
-gds = "build/oam_slice/layout/results/asap7/oam_slice/base/6_final.gds"
+def = "build/oam_slice/layout/results/asap7/oam_slice/eco/6_final.def"
+gds = "build/oam_slice/layout/results/asap7/oam_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -16,7 +16,7 @@ export SDC_FILE            ?= $(PROJECT_DIR)/constraints/nightjar_oam.sdc
 SLICE_ABSTRACT             ?= $(PROJECT_DIR)/build/oam_slice/abstract
 
 export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/oam_slice.lef
-export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/oam_slice/layout/results/asap7/oam_slice/base/6_final.gds
+export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/oam_slice/layout/results/asap7/oam_slice/eco/6_final.gds
 
 # Libraries and corners
 export ASAP7_USE_VT    = RVT LVT SLVT

@@ -57,7 +57,8 @@ if { [llength $chain] > 0 } {
 estimate_parasitics -placement
 
 report_clock_skew -digits 3
-repair_timing_helper
+# The tools' make include gives the hold repair's own options.
+repair_timing_helper {*}[expr { [info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {} }]
 detailed_placement
 check_placement -verbose
 

@@ -74,7 +74,8 @@ uplevel #0 [list source $::env(TIMING_SDC)]
 
 estimate_parasitics -placement
 report_clock_skew -digits 3
-repair_timing_helper
+# The tools' make include gives the hold repair's own options.
+repair_timing_helper {*}[expr { [info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {} }]
 detailed_placement
 check_placement -verbose
 
