@@ -13,8 +13,11 @@ estimate_parasitics -placement
 # The clk registers of the top are balanced to the slices' own insertion
 # delay, so they see the edge about 250 ps after the slices' clock pins.
 # axi_clk is clk divided outside the block, and its registers exchange data
-# with clk's at the bridge, so its tree gets a chain of buffers at its root
-# that brings its mean arrival to clk's.
+# with clk's at the bridge, so its tree gets a chain of buffers at its root.
+# The chain scales with the corner unlike clk's tree, so it is sized at the
+# fast corner, where hold binds: at the bridge's registers, axi_clk's mean
+# earliest arrival must reach clk's. The slow corner then has axi_clk later,
+# where the crossings into clk have setup to spare.
 
 set block [ord::get_db_block]
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -23,13 +26,28 @@ set root_loads [$port_net getITerms]
 lassign [[lindex $root_loads 0] getAvgXY] found root_x root_y
 
 proc chain_gap {} {
-  expr { [mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow] }
+  set arrivals [dict create clk {} axi_clk {}]
+  foreach pin [get_pins u_host_bridge.*/CLK] {
+    foreach clock [get_property $pin clocks] {
+      set name [get_name $clock]
+      if { [dict exists $arrivals $name] } {
+        dict lappend arrivals $name [get_property $pin arrival_min_rise]
+      }
+    }
+  }
+  dict for {name times} $arrivals {
+    if { [llength $times] == 0 } {
+      error "No register of the bridge is clocked by $name."
+    }
+    set mean($name) [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  }
+  expr { $mean(clk) - $mean(axi_clk) }
 }
 
 set chain {}
 set gap [chain_gap]
-puts [format "axi_clk arrives %.1f ps before clk" $gap]
-while { $gap > 10 && [llength $chain] < 60 } {
+puts [format "axi_clk arrives %.1f ps before clk at the bridge, fast corner" $gap]
+while { $gap > 0 && [llength $chain] < 60 } {
   set index [llength $chain]
   set buffer [odb::dbInst_create $block $chain_master clkbuf_axi_delay_$index]
   set net [odb::dbNet_create $block clknet_axi_delay_$index]
@@ -48,14 +66,16 @@ while { $gap > 10 && [llength $chain] < 60 } {
   estimate_parasitics -placement
   set gap [chain_gap]
 }
-puts [format "axi_clk chain of %d buffers, %.1f ps left" [llength $chain] $gap]
+puts [format "axi_clk chain of %d buffers, %.1f ps left at the bridge, fast corner; mean arrivals %.1f ps apart at the slow corner" \
+  [llength $chain] $gap [expr { [mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow] }]]
 global_connect
 detailed_placement
 if { [llength $chain] > 0 } {
   set_dont_touch [get_cells clkbuf_axi_delay_*]
 }
-estimate_parasitics -placement
 
+source [file join $::env(FLOW_DIR) scan order_by_leaf.tcl]
+estimate_parasitics -placement
 report_clock_skew -digits 3
 # The tools' make include gives the hold repair's own options.
 repair_timing_helper {*}[expr { [info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {} }]

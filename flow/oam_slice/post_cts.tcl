@@ -72,6 +72,7 @@ set_dont_touch [get_cells clkbuf_memory_*]
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(TIMING_SDC)]
 
+source [file join $::env(FLOW_DIR) scan order_by_leaf.tcl]
 estimate_parasitics -placement
 report_clock_skew -digits 3
 # The tools' make include gives the hold repair's own options.
