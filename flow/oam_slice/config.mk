@@ -97,6 +97,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export HOLD_SLACK_MARGIN      = 0
 export SETUP_SLACK_MARGIN     = 10
 
+# ECO
+# Flat timing reads hold inside a block a few ps worse than the block alone,
+# and sign-off read the slice's hold 1.2 ps under the ECO's own at a 5 ps
+# margin, so the slice keeps 10 ps.
+export ECO_HOLD_MARGIN = 10
+
 # Global route
 # Hold is not repaired on the global-route estimate (pre_global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL   = $(SLICE_FLOW_DIR)/pre_global_route.tcl
