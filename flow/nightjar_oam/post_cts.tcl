@@ -16,8 +16,9 @@ estimate_parasitics -placement
 # with clk's at the bridge, so its tree gets a chain of buffers at its root.
 # The chain scales with the corner unlike clk's tree, so it is sized at the
 # fast corner, where hold binds: at the bridge's registers, axi_clk's mean
-# earliest arrival must reach clk's. The slow corner then has axi_clk later,
-# where the crossings into clk have setup to spare.
+# earliest arrival is brought as near to clk's as a buffer allows. The slow
+# corner then has axi_clk later, where the crossings into clk have setup to
+# spare.
 
 set block [ord::get_db_block]
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -46,8 +47,10 @@ proc chain_gap {} {
 
 set chain {}
 set gap [chain_gap]
+set step 0.0
 puts [format "axi_clk arrives %.1f ps before clk at the bridge, fast corner" $gap]
-while { $gap > 0 && [llength $chain] < 60 } {
+# A buffer is added while it brings the gap nearer to zero.
+while { $gap > $step / 2 && [llength $chain] < 60 } {
   set index [llength $chain]
   set buffer [odb::dbInst_create $block $chain_master clkbuf_axi_delay_$index]
   set net [odb::dbNet_create $block clknet_axi_delay_$index]
@@ -64,7 +67,8 @@ while { $gap > 0 && [llength $chain] < 60 } {
   [$buffer findITerm Y] connect $net
   lappend chain $buffer
   estimate_parasitics -placement
-  set gap [chain_gap]
+  set step [expr { $gap - [chain_gap] }]
+  set gap [expr { $gap - $step }]
 }
 puts [format "axi_clk chain of %d buffers, %.1f ps left at the bridge, fast corner; mean arrivals %.1f ps apart at the slow corner" \
   [llength $chain] $gap [expr { [mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow] }]]
