@@ -1769,6 +1769,45 @@ module nightjar_oam_tb;
     end
     repair_check(burst);
 
+    // A burst past the framer's rate keeps the alarm hold of slice 2 full for
+    // longer than the host's response bound. Only RX reads and TX writes wait
+    // for framer updates, so a counter read and a TX read of that slice are
+    // still answered within 200 axi_clk cycles. The burst repeats the stored
+    // status, which raises no event.
+    rd(A_ALARM_DROPS, drops_before);
+    for (int i = 0; i < 200; i++) begin
+      item.gc = 2 * CIRCUITS + 400 + i % 40;
+      item.status = fr_truth[item.gc];
+      item.burst = 1;
+      alarm_items.push_back(item);
+    end
+    drops_hi = drops_lo + 200;
+    alarm_drop_may = 1;
+    loss_from = cycle;
+    loss_until = 64'h7FFF_FFFF_FFFF;
+    clocks(60);
+    rd(a_cnt(2 * CIRCUITS + 401, 0), w);
+    rd(a_tx(2 * CIRCUITS + 402), w);
+    rd(a_cnt(2 * CIRCUITS + 403, 1), w);
+    if (alarm_items.size() == 0)
+      fail("alarm burst to slice 2 ended before the host reads were answered");
+    fr_wait_sent();
+    loss_until = cycle + 300;
+    clocks(400);
+    rd(A_ALARM_DROPS, drops_after);
+    rd(a_slice(2, 'h40), hold);
+    if (!hold[0])
+      fail("SLICE_STATUS.alarm_hold_overflow of slice 2 not set by a burst of 200 updates");
+    if (drops_after[15:0] != drops_before[15:0]) begin
+      wr(A_IRQ_STATUS, 32'h4);
+      alarm_drop_sticky = 0;
+    end
+    drops_lo = drops_after[15:0];
+    drops_hi = drops_after[15:0];
+    alarm_drop_may = 0;
+    for (int i = 0; i < 4; i++)
+      touch(2 * CIRCUITS + 400 + i);
+
     // standing alarms across a core reset
     foreach (burst[i])
       standing.push_back(burst[i]);
@@ -2489,6 +2528,37 @@ module nightjar_oam_tb;
       cw_req(list[i], 1);
     end
     wait_core_ready();
+    wait_idle();
+
+    // A host interface reset that begins just after a core reset ends, while
+    // the core reloads the profiles, and outlasts the core's initialization.
+    // The reload starts again after the host interface reset, so no
+    // packet-side ready may rise before that reset has ended. The STATUS
+    // reads start later by one axi_clk cycle each time, so that over the
+    // tries they meet the first ready at every phase of their 12 clk cycles.
+    for (int k = 0; k < 8; k++) begin
+      longint axi_rise;
+      #($urandom_range(1000) / 1000.0 * period_ns + 0.003);
+      $display("rst_n low for 12.900 ns from %0.3f ns (clk cycle %0d), axi_rst_n low %0.1f ns after it ends",
+               $realtime, cycle, 2.0 * k);
+      core_reset_fall();
+      #(12.9);
+      core_reset_rise();
+      #(2.0 * k + 0.001);
+      axi_reset_fall();
+      #(700.0 + 41.0 * k);
+      axi_rst_n = 1;
+      axi_rise = cycle;
+      if (ready_first_t >= 0)
+        fail($sformatf("packet-side ready at clk %0d, inside the host interface reset that began %0.1f ns after the core reset ended and lasted to clk %0d",
+                       ready_first_t, 2.0 * k, axi_rise));
+      clocks(12 + 2 * k);
+      wait_core_ready();
+    end
+    foreach (list[i]) begin
+      send(list[i], 0, 1);
+      cw_req(list[i], 1);
+    end
     wait_idle();
     background_list.delete();
     final_checks();

@@ -537,6 +537,47 @@ def test_counters_saturate():
     assert counter(model, 8, RX_OCTETS) == 0
 
 
+def test_saturated_counters_hold_and_clear_on_read():
+    model = NightjarModel()
+    enable(model, 5, expected=40)
+    counts = model.slices[0].counters[5]
+    counts[RX_PACKETS] = COUNTER_MAX - 2
+    counts[RX_OCTETS] = 0xFFFF_FF00
+    counts[LOST_PACKETS] = 0x8000_0000
+    counts[RESYNCS] = 0x0007_FFFF
+    for seq in (40, 45, 46, 47, 1047):
+        send(model, 5, seq, length=100)
+    assert counter(model, 5, RX_PACKETS) == COUNTER_MAX
+    assert counter(model, 5, RX_OCTETS) == COUNTER_MAX
+    assert counter(model, 5, LOST_PACKETS) == 0x8000_0004
+    assert counter(model, 5, RESYNCS) == 0x0008_0000
+    assert model.read(circuit_address(0, 5, WORD_COUNTER + RX_PACKETS)) == (OKAY, COUNTER_MAX)
+    assert model.read(circuit_address(0, 5, WORD_COUNTER + RX_PACKETS)) == (OKAY, 0)
+    assert model.read(circuit_address(0, 5, WORD_COUNTER + RX_OCTETS)) == (OKAY, COUNTER_MAX)
+    assert model.read(circuit_address(0, 5, WORD_COUNTER + LOST_PACKETS)) == (OKAY, 0x8000_0004)
+    assert model.read(circuit_address(0, 5, WORD_COUNTER + RESYNCS)) == (OKAY, 0x0008_0000)
+    send(model, 5, 1048, length=100)
+    assert model.read(circuit_address(0, 5, WORD_COUNTER + RX_PACKETS)) == (OKAY, 1)
+    assert model.read(circuit_address(0, 5, WORD_COUNTER + RX_OCTETS)) == (OKAY, 100)
+
+
+@pytest.mark.parametrize("index", range(6))
+def test_every_counter_stays_saturated(index):
+    model = NightjarModel()
+    enable(model, 9, expected=1000)
+    model.slices[0].counters[9][index] = COUNTER_MAX
+    # one descriptor of each verdict, so that every counter sees an increment
+    for seq, malformed in ((1000, False), (1010, False), (900, False), (1011, True), (30000, False)):
+        send(model, 9, seq, length=64, malformed=malformed)
+    assert counter(model, 9, index) == COUNTER_MAX
+    assert model.read(circuit_address(0, 9, WORD_COUNTER + index)) == (OKAY, COUNTER_MAX)
+    assert counter(model, 9, index) == 0
+    send(model, 9, 1, malformed=True)
+    send(model, 9, 30001, length=64)
+    expected_after = [1, 64, 0, 0, 1, 0]
+    assert model.read(circuit_address(0, 9, WORD_COUNTER + index)) == (OKAY, expected_after[index])
+
+
 def test_clear_on_read_loses_no_increment():
     model = NightjarModel()
     enable(model, 8)

@@ -381,6 +381,40 @@ module oam_slice_unit_tb;
             check(rdata == 32'hffff_ffff, $sformatf("lost_packets near the limit %h", rdata));
         end
 
+        // saturated counters keep their value, and the read clears them
+        // The same steps stand in the reference model's tests. The top bits
+        // of lost_packets and resyncs are also set without a carry into them.
+        begin
+            logic [15:0] next_seq;
+            host(1'b0, (5 << 4) | 0, 32'd0, rdata, error);
+            next_seq = rdata[15:0];
+            repeat (10) @(negedge clk);
+            dut.g_counter[0].u_bank.u_sram.g_bank[0].u_macro.mem[5] = 32'hffff_fffd;
+            dut.g_counter[1].u_bank.u_sram.g_bank[0].u_macro.mem[5] = 32'hffff_ff00;
+            dut.g_counter[2].u_bank.u_sram.g_bank[0].u_macro.mem[5] = 32'h8000_0000;
+            dut.g_counter[5].u_bank.u_sram.g_bank[0].u_macro.mem[5] = 32'h0007_ffff;
+            descriptor(5, next_seq, 1'b0, 1'b0, latency, command);
+            descriptor(5, next_seq + 5, 1'b0, 1'b0, latency, command);
+            descriptor(5, next_seq + 6, 1'b0, 1'b0, latency, command);
+            descriptor(5, next_seq + 7, 1'b0, 1'b0, latency, command);
+            descriptor(5, next_seq + 1007, 1'b0, 1'b0, latency, command);
+            host(1'b0, (5 << 4) | 8, 32'd0, rdata, error);
+            check(rdata == 32'hffff_ffff, $sformatf("rx_packets after events at saturation %h", rdata));
+            host(1'b0, (5 << 4) | 8, 32'd0, rdata, error);
+            check(rdata == 32'd0, $sformatf("rx_packets not cleared by the read at saturation %h", rdata));
+            host(1'b0, (5 << 4) | 9, 32'd0, rdata, error);
+            check(rdata == 32'hffff_ffff, $sformatf("rx_octets after events at saturation %h", rdata));
+            host(1'b0, (5 << 4) | 10, 32'd0, rdata, error);
+            check(rdata == 32'h8000_0004, $sformatf("lost_packets with bit 31 set %h", rdata));
+            host(1'b0, (5 << 4) | 13, 32'd0, rdata, error);
+            check(rdata == 32'h0008_0000, $sformatf("resyncs carried into bit 19 %h", rdata));
+            descriptor(5, next_seq + 1008, 1'b0, 1'b0, latency, command);
+            host(1'b0, (5 << 4) | 8, 32'd0, rdata, error);
+            check(rdata == 32'd1, $sformatf("rx_packets after a clear at saturation %h", rdata));
+            host(1'b0, (5 << 4) | 9, 32'd0, rdata, error);
+            check(rdata == 32'd100, $sformatf("rx_octets after a clear at saturation %h", rdata));
+        end
+
         // reset at the ports in mid-traffic
         // Both reset inputs are registered in the slice, so no output follows
         // them within a cycle. The outputs fall at the edge that takes
