@@ -83,6 +83,33 @@ define simulate-fails
 	@echo '$(1) with $(4) fails with: $(5), as it must'
 endef
 
+# Listed misses of a bench: $(1) bench top, $(2) sources and -F lists, $(3)
+# log folder, $(4) options, $(5) the list, a row a run (run name given as
+# +test, section, pattern, reason). Each run must fail, and its first failure
+# line must match the row's pattern. A run that passes, fails otherwise or
+# does not run fails the recipe, and so does a list without rows.
+define simulate-misses
+	@mkdir -p $(3)
+	@rows=0; bad=0; \
+	while IFS=$$'\t' read -r run section pattern reason; do \
+	    case "$$run" in ''|'#'*) continue;; esac; \
+	    rows=$$((rows + 1)); \
+	    if [ -z "$$reason" ]; then echo "$(5): row $$run has fewer than four fields"; bad=1; continue; fi; \
+	    log=$(3)/$$run.log; \
+	    if $(SIM) sim $(2) --top $(1) --seed 1 $(4) +test=$$run < /dev/null > $$log 2>&1; then status=0; else status=$$?; fi; \
+	    first=$$(grep -m1 '^BENCH FAIL at' $$log || true); \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+	        echo "$$run passes: take it off $(5) ($$log)"; bad=1; \
+	    elif [ -z "$$first" ] || ! grep -q -e "$$pattern" <<< "$$first"; then \
+	        echo "$$run does not fail as listed ($$log), first failure: $${first:-none}"; tail -5 $$log; bad=1; \
+	    else \
+	        echo "$$run fails as listed ($$section): $$first"; \
+	    fi; \
+	done < $(5); \
+	if [ $$rows -eq 0 ]; then echo "$(5) lists no runs"; bad=1; fi; \
+	exit $$bad
+endef
+
 # Simulator options of the own checks
 # The simulator runs a main thread beside its workers, so one worker keeps a
 # run within two threads. Gate netlists run without their specify blocks.
