@@ -26,7 +26,7 @@ TOP_SOURCES   := $(call design_files,design.json)
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 .PHONY: unit help tech check-withdrawn synth-slice synth-top equiv-slice equiv-slice-placed \
-        check-placed-slice check-freeze test ci signoff-bench signoff-early signoff FORCE
+        check-placed-slice check-freeze bench-misses test ci signoff-bench signoff-early signoff FORCE
 
 help:
 	@echo 'make tech | check-withdrawn | synth-slice | synth-top | equiv-slice | test | ci | signoff-early | signoff'
@@ -201,11 +201,18 @@ unit:
 	$(call simulate-fails,clock_gate_tb,$(CLOCK_GATE_BENCH),$(UNIT)/clock_gate_wrong.log,+wrong_wiring,disabled gate passed)
 	$(call simulate,oam_slice_unit_tb,-F tb/unit/unit.f,$(UNIT)/oam_slice.log,)
 
+# Runs of the top testbench that fail on the frozen RTL stay listed, with the
+# first failure that each must still print.
+BENCH_MISSES ?= tests/cases/bench_misses.tsv
+
+bench-misses:
+	$(call simulate-misses,nightjar_oam_tb,-f tb/bench.f,$(BUILD)/misses,$(SIM_THREAD_OPTIONS),$(BENCH_MISSES))
+
 # The RTL is frozen: a changed file needs a manifest line with its reason.
 check-freeze:
 	$(PYTHON) scripts/check_freeze.py
 
-test: check-withdrawn check-freeze unit check-xstate check-vt-cases check-ir-split-cases scan-trace-cases
+test: check-withdrawn check-freeze unit bench-misses check-xstate check-vt-cases check-ir-split-cases scan-trace-cases
 	$(PYTHON) -m pytest -p no:cacheprovider tests -q
 
 # Continuous integration

@@ -193,21 +193,39 @@ What is still open
 * #25 and #13 are killed only by the unit bench, outside the sign-off
   draw, and #30, #93, #3 and #18 are not killed. No survivor was proved
   equivalent.
-* A probe on the frozen RTL added an RX read of slice 2 during the same
-  burst: ``read of a6500 accepted at clk 8863 not answered within 200
-  axi_clk cycles``. RX reads wait for every framer update of their slice,
-  so a framer that breaks its rate can hold them past the response bound,
-  which the specification gives without that condition. The probe is not
-  in the bench.
-* The new reset case covers a host interface reset that begins within
-  15 ns of the core reset's end. A probe on the frozen RTL moved that
-  start to 20, 60 and up to 300 ns. Every try then raised the readies
-  inside the host interface reset, and three read ``STATUS.core_ready`` as
-  0 more than 16 cycles after the first ready (``STATUS.core_ready read 0
-  at clk 17767, with a packet-side ready high at clk 17370 after the core
-  reset``). Once the core has taken the profiles, the frozen RTL keeps
-  ``cfg_loaded`` through a host interface reset, while the core-ready
-  status waits for the reload after it. The specification's Resets
-  section (the block is ready when the last reset has ended) and its
-  16-cycle bound on ``STATUS.core_ready`` both say otherwise. The probe is
-  not in the bench, and the specification or the RTL has to change.
+* Two runs of the bench fail on the frozen RTL and are kept as listed
+  misses. They are not in the sign-off command's list, so its bench still
+  runs the twelve. ``make bench-misses`` runs both on the simulator with one
+  worker thread (about 3 s, part of ``make test``) and passes only while each
+  still fails with its listed first failure, so a fix or another failure
+  shows there.
+
+  ========================= ================= ===========================================
+  Run                       Section           First failure (``make bench-misses``)
+  ========================= ================= ===========================================
+  ``+test=alarm_rx_burst``  Response bounds   ``read of a6500 accepted at clk 2583 not
+                                              answered within 200 axi_clk cycles``
+  ``+test=reset_axi_late``  Resets            ``packet-side ready at clk 1009, inside the
+                                              host interface reset that began 20.0 ns
+                                              after the core reset ended and lasted to
+                                              clk 1388``
+  ========================= ================= ===========================================
+
+* alarm_rx_burst sends the alarm run's burst of 200 updates to slice 2 and
+  reads RX of that slice during it. RX reads wait for every framer update
+  of their slice, so a framer that breaks its rate holds them past the
+  200-cycle bound, which the specification gives without that condition.
+  On a private copy of the RTL in which RX reads do not wait for framer
+  updates, the run passes.
+* reset_axi_late starts the host interface reset 20 ns after the core
+  reset ends, and 40 ns later in each of seven further tries. The
+  simulator of ``make bench-misses`` carries on after a failure, and all
+  eight tries raised the readies inside the host interface reset. The
+  first three (20, 60 and 100 ns) also read ``STATUS.core_ready`` as 0
+  more than 16 cycles after the first ready. Once the core has taken the
+  profiles, the frozen RTL keeps ``cfg_loaded`` through a host interface
+  reset, while the core-ready status waits for the reload after it. The
+  specification's Resets section (the block is ready when the last reset
+  has ended) and its 16-cycle bound on ``STATUS.core_ready`` both say
+  otherwise, so the specification or the RTL has to change. No corrected
+  RTL was tried.

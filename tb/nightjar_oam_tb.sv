@@ -432,10 +432,11 @@ module nightjar_oam_tb;
         if (delay > 0)
           delay--;
         #(SKEW_NS);
+        // A late response would answer the next request, so the first
+        // time-out ends the run.
         if (axi_cycle - accept_axi > 200) begin
           fail($sformatf("write to %05h accepted at clk %0d not answered within 200 axi_clk cycles", addr, t_a));
-          axi_abort(1, addr, wdata);
-          return;
+          finish_run();
         end
       end
       resp = s_axi_bresp;
@@ -483,10 +484,10 @@ module nightjar_oam_tb;
         if (delay > 0)
           delay--;
         #(SKEW_NS);
+        // ends the run, as for writes
         if (axi_cycle - accept_axi > 200) begin
           fail($sformatf("read of %05h accepted at clk %0d not answered within 200 axi_clk cycles", addr, t_a));
-          axi_abort(0, addr, 0);
-          return;
+          finish_run();
         end
       end
       rdata = s_axi_rdata;
@@ -1679,6 +1680,55 @@ module nightjar_oam_tb;
         rd(a_tx(list[i]), w);
   endtask
 
+  // A burst of 200 updates to slice 2 on consecutive alarm_clk cycles, past
+  // the framer's rate, keeps the slice's alarm hold full for about 580 clk
+  // cycles. Host reads of the slice must still be answered within 200 axi_clk
+  // cycles. The burst repeats the stored status, so it raises no event. The
+  // RTL holds an RX read of the slice until the burst ends, so only the
+  // alarm_rx_burst run adds one.
+  task automatic burst_with_reads(bit rx_read);
+    bit [31:0] w;
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    bit [31:0] hold;
+    alarm_item_t item;
+    rd(A_ALARM_DROPS, drops_before);
+    for (int i = 0; i < 200; i++) begin
+      item.gc = 2 * CIRCUITS + 400 + i % 40;
+      item.status = fr_truth[item.gc];
+      item.burst = 1;
+      alarm_items.push_back(item);
+    end
+    drops_hi = drops_lo + 200;
+    alarm_drop_may = 1;
+    loss_from = cycle;
+    loss_until = 64'h7FFF_FFFF_FFFF;
+    clocks(60);
+    rd(a_cnt(2 * CIRCUITS + 401, 0), w);
+    rd(a_tx(2 * CIRCUITS + 402), w);
+    rd(a_cnt(2 * CIRCUITS + 403, 1), w);
+    if (rx_read)
+      rd(a_rx(2 * CIRCUITS + 404), w);
+    if (alarm_items.size() == 0)
+      fail("alarm burst to slice 2 ended before the host reads were answered");
+    fr_wait_sent();
+    loss_until = cycle + 300;
+    clocks(400);
+    rd(A_ALARM_DROPS, drops_after);
+    rd(a_slice(2, 'h40), hold);
+    if (!hold[0])
+      fail("SLICE_STATUS.alarm_hold_overflow of slice 2 not set by a burst of 200 updates");
+    if (drops_after[15:0] != drops_before[15:0]) begin
+      wr(A_IRQ_STATUS, 32'h4);
+      alarm_drop_sticky = 0;
+    end
+    drops_lo = drops_after[15:0];
+    drops_hi = drops_after[15:0];
+    alarm_drop_may = 0;
+    for (int i = 0; i < 4; i++)
+      touch(2 * CIRCUITS + 400 + i);
+  endtask
+
   task automatic run_alarm();
     int standing[$];
     int burst[$];
@@ -1769,44 +1819,7 @@ module nightjar_oam_tb;
     end
     repair_check(burst);
 
-    // A burst past the framer's rate keeps the alarm hold of slice 2 full for
-    // longer than the host's response bound. Only RX reads and TX writes wait
-    // for framer updates, so a counter read and a TX read of that slice are
-    // still answered within 200 axi_clk cycles. The burst repeats the stored
-    // status, which raises no event.
-    rd(A_ALARM_DROPS, drops_before);
-    for (int i = 0; i < 200; i++) begin
-      item.gc = 2 * CIRCUITS + 400 + i % 40;
-      item.status = fr_truth[item.gc];
-      item.burst = 1;
-      alarm_items.push_back(item);
-    end
-    drops_hi = drops_lo + 200;
-    alarm_drop_may = 1;
-    loss_from = cycle;
-    loss_until = 64'h7FFF_FFFF_FFFF;
-    clocks(60);
-    rd(a_cnt(2 * CIRCUITS + 401, 0), w);
-    rd(a_tx(2 * CIRCUITS + 402), w);
-    rd(a_cnt(2 * CIRCUITS + 403, 1), w);
-    if (alarm_items.size() == 0)
-      fail("alarm burst to slice 2 ended before the host reads were answered");
-    fr_wait_sent();
-    loss_until = cycle + 300;
-    clocks(400);
-    rd(A_ALARM_DROPS, drops_after);
-    rd(a_slice(2, 'h40), hold);
-    if (!hold[0])
-      fail("SLICE_STATUS.alarm_hold_overflow of slice 2 not set by a burst of 200 updates");
-    if (drops_after[15:0] != drops_before[15:0]) begin
-      wr(A_IRQ_STATUS, 32'h4);
-      alarm_drop_sticky = 0;
-    end
-    drops_lo = drops_after[15:0];
-    drops_hi = drops_after[15:0];
-    alarm_drop_may = 0;
-    for (int i = 0; i < 4; i++)
-      touch(2 * CIRCUITS + 400 + i);
+    burst_with_reads(0);
 
     // standing alarms across a core reset
     foreach (burst[i])
@@ -1841,6 +1854,25 @@ module nightjar_oam_tb;
       repair_check(standing);
     end
     rd(A_ALARM_DROPS, w);
+    final_checks();
+  endtask
+
+  // Host reads during a burst past the framer's rate
+
+  task automatic run_alarm_rx_burst();
+    int standing[$];
+    power_up();
+    wr(A_IRQ_ENABLE, 32'h4);
+    fr_scan_on = 1;
+    for (int i = 0; i < 40; i++) begin
+      standing.push_back(2 * CIRCUITS + 400 + i);
+      fr_set(standing[i], 4'(1 + i % 15));
+      touch(standing[i]);
+    end
+    repair_check(standing);
+
+    burst_with_reads(1);
+    repair_check(standing);
     final_checks();
   endtask
 
@@ -2439,6 +2471,38 @@ module nightjar_oam_tb;
     final_checks();
   endtask
 
+  // A host interface reset that begins after a core reset ends, while the
+  // core reloads the profiles, and outlasts the core's initialization. The
+  // reload starts again after the host interface reset, so no packet-side
+  // ready may rise before that reset has ended. The reset begins start_ns
+  // after the core reset ends in the first of eight tries, and step_ns later
+  // in each further try. The STATUS reads start later by one axi_clk cycle
+  // each time, so that over the tries they meet the first ready at every
+  // phase of their 12 clk cycles.
+  task automatic host_reset_after_core(real start_ns, real step_ns);
+    for (int k = 0; k < 8; k++) begin
+      longint axi_rise;
+      real delay_ns;
+      delay_ns = start_ns + step_ns * k;
+      #($urandom_range(1000) / 1000.0 * period_ns + 0.003);
+      $display("rst_n low for 12.900 ns from %0.3f ns (clk cycle %0d), axi_rst_n low %0.1f ns after it ends",
+               $realtime, cycle, delay_ns);
+      core_reset_fall();
+      #(12.9);
+      core_reset_rise();
+      #(delay_ns + 0.001);
+      axi_reset_fall();
+      #(700.0 + 41.0 * k);
+      axi_rst_n = 1;
+      axi_rise = cycle;
+      if (ready_first_t >= 0)
+        fail($sformatf("packet-side ready at clk %0d, inside the host interface reset that began %0.1f ns after the core reset ended and lasted to clk %0d",
+                       ready_first_t, delay_ns, axi_rise));
+      clocks(12 + 2 * k);
+      wait_core_ready();
+    end
+  endtask
+
   task automatic run_reset_all();
     int list[$];
     int gc;
@@ -2530,37 +2594,38 @@ module nightjar_oam_tb;
     wait_core_ready();
     wait_idle();
 
-    // A host interface reset that begins just after a core reset ends, while
-    // the core reloads the profiles, and outlasts the core's initialization.
-    // The reload starts again after the host interface reset, so no
-    // packet-side ready may rise before that reset has ended. The STATUS
-    // reads start later by one axi_clk cycle each time, so that over the
-    // tries they meet the first ready at every phase of their 12 clk cycles.
-    for (int k = 0; k < 8; k++) begin
-      longint axi_rise;
-      #($urandom_range(1000) / 1000.0 * period_ns + 0.003);
-      $display("rst_n low for 12.900 ns from %0.3f ns (clk cycle %0d), axi_rst_n low %0.1f ns after it ends",
-               $realtime, cycle, 2.0 * k);
-      core_reset_fall();
-      #(12.9);
-      core_reset_rise();
-      #(2.0 * k + 0.001);
-      axi_reset_fall();
-      #(700.0 + 41.0 * k);
-      axi_rst_n = 1;
-      axi_rise = cycle;
-      if (ready_first_t >= 0)
-        fail($sformatf("packet-side ready at clk %0d, inside the host interface reset that began %0.1f ns after the core reset ended and lasted to clk %0d",
-                       ready_first_t, 2.0 * k, axi_rise));
-      clocks(12 + 2 * k);
-      wait_core_ready();
-    end
+    host_reset_after_core(0.0, 2.0);
     foreach (list[i]) begin
       send(list[i], 0, 1);
       cw_req(list[i], 1);
     end
     wait_idle();
     background_list.delete();
+    final_checks();
+  endtask
+
+  // Host interface reset 20 to 300 ns after a core reset
+
+  task automatic run_reset_axi_late();
+    int list[$];
+    int gc;
+    power_up();
+    fr_scan_on = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      gc = s * CIRCUITS + 40;
+      enable(gc, 16'($urandom), 0);
+      list.push_back(gc);
+      fr_set(gc, 4'($urandom));
+    end
+    wr(A_IRQ_ENABLE, 32'h3);
+    traffic(list, 10, 0);
+    wait_idle();
+
+    host_reset_after_core(20.0, 40.0);
+    foreach (list[i])
+      enable(list[i], 16'(7 * i), 0);
+    traffic(list, 6, 0);
+    wait_idle();
     final_checks();
   endtask
 
@@ -2659,19 +2724,21 @@ module nightjar_oam_tb;
     void'($urandom(seed));
     $display("run %s seed %0d clk %0.3f ns alarm_clk phase %0.3f ns", test, seed, period_ns, alarm_phase_ns);
     case (test)
-      "sequence":    run_sequence();
-      "lops":        run_lops();
-      "aging":       run_aging();
-      "defects":     run_defects();
-      "alarm":       run_alarm();
-      "host":        run_host();
-      "overflow":    run_overflow();
-      "reset_core":  run_reset_core();
-      "reset_axi":   run_reset_axi();
-      "reset_alarm": run_reset_alarm();
-      "reset_all":   run_reset_all();
-      "workload":    run_workload();
-      default:       fail($sformatf("unknown run %s", test));
+      "sequence":       run_sequence();
+      "lops":           run_lops();
+      "aging":          run_aging();
+      "defects":        run_defects();
+      "alarm":          run_alarm();
+      "host":           run_host();
+      "overflow":       run_overflow();
+      "reset_core":     run_reset_core();
+      "reset_axi":      run_reset_axi();
+      "reset_alarm":    run_reset_alarm();
+      "reset_all":      run_reset_all();
+      "workload":       run_workload();
+      "alarm_rx_burst": run_alarm_rx_burst();
+      "reset_axi_late": run_reset_axi_late();
+      default:          fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
   end
