@@ -33,6 +33,14 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# The slices' timing views give their outputs about 10 ps more delay at the
+# fast corner than the slices show in flat timing (a slice's host response
+# into the host pipe: 9.6 ps), so their early arcs are taken 10% short. Flat
+# timing reads the slices themselves and takes no such derate.
+if {[llength [get_lib_cells -quiet */oam_slice]] > 0} {
+  set_timing_derate -early -cell_delay 0.90 [get_cells u_slice*]
+}
+
 # Test mode
 if {$mode eq "func"} {
   # Functional operation holds both test inputs low
