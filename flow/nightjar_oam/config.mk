@@ -80,6 +80,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export HOLD_SLACK_MARGIN      = 0
 export SETUP_SLACK_MARGIN     = 10
 
+# ECO
+# Sign-off reads the top's hold about 5 ps under the ECO's own figure, and
+# flat timing another few ps under sign-off on paths from the slices, so the
+# top keeps 10 ps.
+export ECO_HOLD_MARGIN = 10
+
 # Global route
 # Hold is not repaired on the global-route estimate (pre_global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/oam_slice/pre_global_route.tcl
