@@ -29,7 +29,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
         check-placed-slice check-freeze bench-misses test ci signoff-bench signoff-early signoff FORCE
 
 help:
-	@echo 'make tech | check-withdrawn | synth-slice | synth-top | equiv-slice | test | ci | signoff-early | signoff'
+	@echo 'make tech | check-withdrawn | synth-slice | synth-top | equiv-slice | test | ci | signoff-early | signoff | views | check-views | check-withdrawn-views'
 
 # Stage keys
 # A key holds the hash of a stage's inputs and settings. It is rewritten only
@@ -176,6 +176,7 @@ signoff:
 	$(MAKE) eco-slice
 	$(MAKE) abstract-slice
 	$(MAKE) eco-top
+	$(MAKE) views
 	@mkdir -p $(dir $(VERDICTS)) && : > $(VERDICTS)
 	$(call verdict,signoff_oam_slice,signoff run signoff/oam_slice.toml -j $(SIGNOFF_JOBS))
 	$(call verdict,signoff_nightjar_oam,signoff run signoff/nightjar_oam.toml -j $(SIGNOFF_JOBS))
@@ -188,6 +189,8 @@ signoff:
 	$(call verdict,xstate_gates,$(MAKE) check-xstate XCHECK_LEVEL=gates \
 	    XCHECK_TOP_NETLIST=$(FINAL_TOP_NETLIST) XCHECK_SLICE_NETLIST=$(FINAL_SLICE_NETLIST))
 	$(call verdict,scan_flush,$(MAKE) scan-flush-cases scan-flush-slice scan-flush-top)
+	$(call verdict,views_read_back,$(MAKE) check-views-cases check-views)
+	$(call verdict,withdrawn_views,$(MAKE) check-withdrawn-views)
 	$(PYTHON) scripts/verdicts.py $(VERDICTS)
 
 # Tests

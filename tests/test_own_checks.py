@@ -238,3 +238,63 @@ def test_floorplan_command_line_reads_the_routed_slice():
     assert "routed: VSS via VIA45_1_2_58_58 at (9.400, 17.016) comes 0.000 um" in routed.stdout
     top = script("check_floorplan", "--level", "top", *common, "--routed", case / "routed.def")
     assert top.returncode != 0 and "--routed is read for the slice only" in top.stderr
+
+
+# Withdrawn shape in the hand-off views
+
+VIEW_CASES = ROOT / "tests" / "cases" / "views"
+check_withdrawn_views = load("check_withdrawn_views")
+
+
+def withdrawn_pattern(tmp_path):
+    listing = tmp_path / "withdrawn.txt"
+    listing.write_text("lef/fakeram_256x64.lef\nlib/NLDM/fakeram_256x64.lib\nverilog/fakeram_256x64.v\n")
+    shapes = check_withdrawn_views.withdrawn_shapes(listing)
+    return shapes, check_withdrawn_views.shape_pattern(shapes)
+
+
+def test_withdrawn_shapes_take_both_prefixes(tmp_path):
+    shapes, _ = withdrawn_pattern(tmp_path)
+    assert shapes == ["fakeram7_256x64", "fakeram_256x64"]
+
+
+def test_withdrawn_empty_listing_is_refused(tmp_path):
+    listing = tmp_path / "withdrawn.txt"
+    listing.write_text("\n")
+    with pytest.raises(ValueError, match="lists no withdrawn shape"):
+        check_withdrawn_views.withdrawn_shapes(listing)
+
+
+def test_withdrawn_text_cases(tmp_path):
+    _, pattern = withdrawn_pattern(tmp_path)
+    assert check_withdrawn_views.findings(VIEW_CASES / "withdrawn_shape.def", pattern)
+    assert "LEF names fakeram7_256x64" in check_withdrawn_views.findings(VIEW_CASES / "withdrawn_shape.lef", pattern)[0]
+    assert check_withdrawn_views.findings(VIEW_CASES / "released_shape.def", pattern) == []
+    assert check_withdrawn_views.findings(ROOT / "tests" / "cases" / "released_shape.v", pattern) == []
+
+
+def test_withdrawn_longer_names_are_other_shapes(tmp_path):
+    _, pattern = withdrawn_pattern(tmp_path)
+    netlist = tmp_path / "other.v"
+    netlist.write_text("fakeram_256x640 u_a ();\nxfakeram_256x64 u_b ();\n")
+    assert check_withdrawn_views.findings(netlist, pattern) == []
+    netlist.write_text("fakeram_256x64 u_a ();\n")
+    assert check_withdrawn_views.findings(netlist, pattern)
+
+
+def test_withdrawn_gds_cases(tmp_path):
+    spec = importlib.util.spec_from_file_location("make_cases", VIEW_CASES / "make_cases.py")
+    make_cases = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(make_cases)
+    make_cases.withdrawn_cases(tmp_path)
+    _, pattern = withdrawn_pattern(tmp_path)
+    assert "GDS holds cell fakeram_256x64" in check_withdrawn_views.findings(tmp_path / "withdrawn_loose.gds", pattern)[0]
+    assert check_withdrawn_views.findings(tmp_path / "released.gds", pattern) == []
+    assert "does not read as GDS" in check_withdrawn_views.findings(tmp_path / "unreadable.gds", pattern)[0]
+
+
+def test_withdrawn_search_without_files_fails(tmp_path):
+    listing = tmp_path / "withdrawn.txt"
+    listing.write_text("lef/fakeram_256x64.lef\n")
+    result = script("check_withdrawn_views", "--withdrawn", listing)
+    assert result.returncode == 1 and "no files to search" in result.stdout
