@@ -180,7 +180,7 @@ signoff:
 	@mkdir -p $(dir $(VERDICTS)) && : > $(VERDICTS)
 	$(call verdict,signoff_oam_slice,signoff run signoff/oam_slice.toml -j $(SIGNOFF_JOBS))
 	$(call verdict,signoff_nightjar_oam,signoff run signoff/nightjar_oam.toml -j $(SIGNOFF_JOBS))
-	$(call verdict,flat_timing,$(MAKE) flat-timing)
+	$(call verdict,flat_timing,$(MAKE) flat-timing-cases flat-timing)
 	$(call verdict,floorplan_slice,$(MAKE) check-floorplan)
 	$(call verdict,floorplan_top,$(MAKE) check-floorplan-cases check-floorplan-top)
 	$(call verdict,slvt_share,$(MAKE) check-vt)

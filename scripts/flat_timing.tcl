@@ -104,3 +104,16 @@ report_checks -path_delay min -from $registers -to $register_inputs -group_path_
   -digits 3 >> $::env(FLAT_REPORT)
 puts [format "flat timing %s: setup slack %.3f ns, hold slack %.3f ns; register to register: setup %.3f ns, hold %.3f ns" \
   $::env(FLAT_CORNER) {*}[dict values $figures]]
+
+# Every figure must reach the least slack, 0 unless FLAT_MIN_SLACK (ns) says
+set least [expr { [info exists ::env(FLAT_MIN_SLACK)] ? $::env(FLAT_MIN_SLACK) : 0.0 }]
+set short {}
+foreach {name value} $figures {
+  if { $value < $least } {
+    lappend short [format "%s %.3f ns" [string map {_ " "} $name] $value]
+  }
+}
+if { [llength $short] > 0 } {
+  error "flat timing $::env(FLAT_CORNER): FAIL, under $least ns: [join $short {, }]"
+}
+
