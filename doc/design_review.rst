@@ -13,9 +13,10 @@ says.
 The last column names what covers each case: a testbench run
 (``+test=NAME``), a check of the sign-off command, one of the project's
 own checks by its make target, or a run record in ``runs/``. Both levels
-were routed and signed off whole in the first full pass, and every
-sign-off check named below passed in its run 2 at commit 801b5f3 (route_01
-run 2), which also gave the sign-off figures quoted. In the same runs the
+were routed and signed off whole in the first full pass (route_01) and
+again after closure (route_02): every sign-off check named below passed in
+the closure's whole runs (the slice at commit dd2e57c, the top at commit
+bbbed0a), which also gave the sign-off figures quoted. In the same runs the
 twelve testbench runs passed at both levels, on the RTL in the bench check
 and on the synthesized and final netlists in the gate simulation check.
 ``make signoff`` on a clean checkout of commit b098aa0 repeated both whole
@@ -77,7 +78,7 @@ or run covers yet.
        scan command.
      - ``workload`` (150 offers a slice with random gaps of 6 and 7 cycles,
        then 120 back to back) reports ``cmd_latency_max_cycles`` 4 and
-       ``ready_wait_max_cycles`` 5 (route_01 run 2). In every run a command
+       ``ready_wait_max_cycles`` 5 (route_02). In every run a command
        must come at edge 4, or 5 behind a scan command, while ``fr_cmd_ready``
        is high, and a ready that is high twice in one frame fails.
    * - DR-4
@@ -122,7 +123,7 @@ or run covers yet.
        4 updates in the crossing). Every TX status read after the reset must be
        one that the framer's recent updates allow, and the next framer scan
        must repair all of them. The sign-off crossings check of nightjar_oam
-       (route_01 run 2) sees the synchronizers of the Gray pointers and of the
+       (route_02) sees the synchronizers of the Gray pointers and of the
        reset handshake, and leaves Gray coding to the bench. A reset in each
        ``clk`` cycle of a pointer transfer is open, since the runs drop it at
        random points.
@@ -181,7 +182,7 @@ or run covers yet.
        simulation (``make check-xstate``, on the RTL and with
        ``XCHECK_LEVEL=gates`` on the final netlists) passed in ``make signoff``
        at b098aa0. The paths from the synchronizers are timed in the sign-off
-       slack check of both levels (route_01 run 2). Every flop is a scan flop
+       slack check of both levels (route_02). Every flop is a scan flop
        on a chain in the floorplan check of both levels, and the scan flush
        shifts all 16,394 flops of the final netlists (both in ``make signoff``
        at b098aa0).
@@ -194,8 +195,8 @@ or run covers yet.
      - The limits give 0.5% to the slice and 2.5% to the top. Feeds are
        16 um wide connections on the M9 straps, modelled as points along
        them. M7 straps over every slice, wide M8 and M9 straps.
-     - Sign-off ir check of oam_slice and of nightjar_oam (route_01 run 2),
-       0.167% and 1.595% against 0.5% and 2.5%. Both are estimates, since the
+     - Sign-off ir check of oam_slice and of nightjar_oam (route_02),
+       0.167% and 1.594% against 0.5% and 2.5%. Both are estimates, since the
        memory's power comes from its typical-only view. The top's run takes
        each slice at the power of the slice's own run (a note of its power
        check). ``make check-ir-split`` reads both drops from the sign-off
@@ -257,7 +258,7 @@ or run covers yet.
        leave ``scan_en`` and ``test_mode`` free, so shift hold is
        repaired.
      - Sign-off slack check of both levels in mode ``shift`` at every corner
-       (route_01 run 2)
+       (route_02)
    * - M-6
      - ``axi_clk`` as a clock generated from ``clk`` would be 20 ns in
        shift.
@@ -265,7 +266,7 @@ or run covers yet.
      - The shift constraints create it as a separate 10 ns clock, and
        the integration notes say the chip bypasses the divider in test.
      - Sign-off slack and clocks checks of nightjar_oam in mode ``shift``
-       (route_01 run 2)
+       (route_02)
    * - M-7
      - The bridge cannot tell from the release of a reset which ``clk``
        edge is aligned with an ``axi_clk`` edge.
@@ -280,7 +281,7 @@ or run covers yet.
      - No clear crosses. The drop count stays in the alarm domain and is
        read through a synchronized Gray count.
      - ``alarm`` (``ALARM_DROPS`` read against the drops), ``reset_alarm``, and
-       the sign-off crossings check of nightjar_oam (route_01 run 2), which
+       the sign-off crossings check of nightjar_oam (route_02), which
        sees the drop count's synchronizer and leaves its Gray coding to the
        bench
    * - M-9
@@ -314,7 +315,7 @@ or run covers yet.
        settings alone move the count by half. After the first full pass
        the slice's limit was corrected to twice its measured 6,700 cells
        (13,400), and the top's stays at 28,000.
-     - Sign-off size check of both levels (route_01 run 2, 6,651 and 10,092
+     - Sign-off size check of both levels (route_02, 6,651 and 10,081
        cells from synthesis), synthesis record synth_01
    * - M-13
      - 18 um channels lose their outer 2 um to the macro halos, which can
@@ -362,7 +363,7 @@ or run covers yet.
      - minor
      - Those slacks are marked as estimates. No better fix is possible,
        because the kit has no slow or fast view of the macro.
-     - Sign-off slack check of oam_slice (route_01 run 2). The figures that
+     - Sign-off slack check of oam_slice (route_02). The figures that
        rest on these paths are given as estimates.
    * - S-1
      - The aging scan counts a silent circuit's missing packets, and the

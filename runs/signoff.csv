@@ -3,32 +3,32 @@ nightjar_oam,bench_cmd_latency_max_cycles,4
 nightjar_oam,bench_egress_cycles_per_event,6
 nightjar_oam,bench_ingress_cycles_per_event,6
 nightjar_oam,bench_ready_wait_max_cycles,5
-nightjar_oam,cell_area_um2,2665.81
+nightjar_oam,cell_area_um2,2349.19
 nightjar_oam,core_area_um2,134019
 nightjar_oam,die_area_um2,136161
 nightjar_oam,excepted_endpoints,172
 nightjar_oam,exceptions,12
-nightjar_oam,hold_slack_ns,0.008049
+nightjar_oam,hold_slack_ns,0.00731
 nightjar_oam,max_delays_ns,1.111
 nightjar_oam,period_ns,1.111
-nightjar_oam,power_mw,538.444
-nightjar_oam,setup_slack_ns,0.054019
-nightjar_oam,synth_cells,10092
+nightjar_oam,power_mw,538.221
+nightjar_oam,setup_slack_ns,0.079391
+nightjar_oam,synth_cells,10081
 nightjar_oam,timed_endpoints,17354
-nightjar_oam,wire_length_um,223679
+nightjar_oam,wire_length_um,223136
 oam_slice,bench_cmd_latency_max_cycles,4
 oam_slice,bench_egress_cycles_per_event,6
 oam_slice,bench_ingress_cycles_per_event,6
 oam_slice,bench_ready_wait_max_cycles,5
-oam_slice,cell_area_um2,1231.57
+oam_slice,cell_area_um2,1185.28
 oam_slice,core_area_um2,13086.3
 oam_slice,die_area_um2,13600.2
 oam_slice,excepted_endpoints,0
 oam_slice,exceptions,4
-oam_slice,hold_slack_ns,0.007797
+oam_slice,hold_slack_ns,0.007206
 oam_slice,period_ns,1.111
-oam_slice,power_mw,66.7514
-oam_slice,setup_slack_ns,0.194825
+oam_slice,power_mw,66.736
+oam_slice,setup_slack_ns,0.18252
 oam_slice,synth_cells,6651
 oam_slice,timed_endpoints,7994
-oam_slice,wire_length_um,81481.9
+oam_slice,wire_length_um,82580.3
