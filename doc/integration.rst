@@ -1,47 +1,213 @@
 Nightjar-OAM integration notes
 ==============================
 
-Nightjar-OAM is a hardened block of the line card chip, about
-1,015 x 164 um in its planned outline, that stands between the packet
-processor on its north edge and the framer on its south edge. Its
-ports, formats, registers and resets are given in the interface
-specification. These notes cover what the chip must provide around the
-block and what the block hands over.
+Nightjar-OAM is a hardened block of the line card chip, 829.44 x 164.16 um,
+placed between the packet processor on its north edge and the framer on its
+south edge. Eight copies of the slice ``oam_slice`` stand in a row from west
+to east, each facing the packet processor's and the framer's ports for its
+512 circuits. The top ``nightjar_oam`` holds the host interface, the framer
+alarm crossing and the pipelines that carry traffic along the block, in a
+column at the west end and a strip along the south edge. Its ports,
+formats, registers and resets are given in the interface specification.
+These notes say what the chip must provide around the block and what the
+block hands over.
 
-Placement and pins
+The layouts described here are those of the closure (run record
+"Closure"), which took both levels through the timing ECO, and each figure
+names the run that made it. Figures that rest on the memory's
+typical-only view are estimates, and the last section lists them.
+
+Outline and layers
 ------------------
 
-Each slice's packet-side ports sit on the north edge straight above that
-slice, and its conditioning commands on the south edge straight below it,
-so the packet processor's and the framer's ports for slice s should face
-those pins. The host interface is on the west edge, the framer alarms at
-the west end of the south edge, and ``clk`` and ``rst_n`` at the middle of
-the south edge. The block uses every metal layer up to M9, M8 and M9 for
-its power mesh, so the chip routes no signal over it.
+The outline is derived from the routed slice's abstract
+(``flow/nightjar_oam/outline.py``). The figures are those of the closure's
+layouts and have not changed since the first full pass.
+
+================================ ====================================
+Item                             Size (um)
+================================ ====================================
+west column                      25.056
+slice                            91.584 x 148.500
+slice pitch (slice and channel)  101.520, channels 9.936
+east margin                      2.160
+south strip                      12.960
+north rows                       2.700
+**block**                        **829.440 x 164.160** (5.05:1)
+core inset from the die          1.080 on every side
+================================ ====================================
+
+Slice ``s`` (instance ``u_slice<s>``, orientation R0) has its lower left
+corner at x = 25.056 + 101.52 s, y = 12.960, so slice 0 spans x = 25.056
+to 116.640 and slice 7 spans x = 735.696 to 827.280.
+
+Signals are routed on M2 to M7 at the top and on M2 to M6 inside the
+slices. M8 and M9 carry only the power mesh. The block thus uses every
+layer of the kit, so the chip routes no signal over it. The top's DEF
+holds no routing or placement blockage. Its only placement region keeps
+the top's column logic in the west column, inside the outline.
+
+Pins
+----
+
+Pins are on the die edge: M5 on the north and south edges (0.024 x
+0.192 um, on M5 tracks), M4 on the west edge (0.192 x 0.024 um). Rows run
+at a pitch of 0.144 um, and bits of a vector stand in ascending order
+(from west to east, or from south to north on the west edge). A port that
+serves one slice stands straight above or below that slice's own pin. The
+east edge has no pins.
+
+The per-slice rows below repeat at the slice pitch of 101.52 um. For slice
+``s`` add 101.52 s to the x range given for slice 0. The figures are read
+from the closure's final top DEF.
+
+============ ====== ========================================================== ====== ========================
+Edge         Layer  Ports                                                      Pins   Position (um)
+============ ====== ========================================================== ====== ========================
+north        M5     slice s: ``pkt_desc_valid``, ``pkt_desc_ready``,           117    x 62.508 to 79.212
+                    ``pkt_desc_data``, ``pkt_cwreq_valid``,                           (slice 0)
+                    ``pkt_cwreq_ready``, ``pkt_cwreq_data``,
+                    ``pkt_cwrsp_valid``, ``pkt_cwrsp_word``, west to east
+south        M5     slice s: ``fr_cmd_valid``, ``fr_cmd_ready``,               18     x 69.708 to 72.300
+                    ``fr_cmd_data``                                                   (slice 0)
+south        M5     slice s: ``scan_in[4s+3:4s]``, then                        8      x 85.932 to 86.940
+                    ``scan_out[4s+3:4s]``                                             (slice 0)
+south        M5     ``scan_en``, ``test_mode``, ``rst_n``, ``clk``             4      x 414.492 to 414.924
+                    (under slice 3, at the middle of the edge)
+south        M5     ``fr_alarm_circuit``, ``fr_alarm_status``,                 19     x 1.980 to 4.572
+                    ``fr_alarm_valid``, ``alarm_clk``, ``alarm_rst_n``
+south        M5     ``scan_in[35:32]``, then ``scan_out[35:32]``               8      x 6.732 to 7.740
+west         M4     ``s_axi_*``, then ``axi_clk``, ``axi_rst_n``,              131    y 72.732 to 91.452
+                    ``irq`` at the north end
+============ ====== ========================================================== ====== ========================
+
+The clock pins are ``clk`` at x = 414.924 um on the south edge,
+``axi_clk`` at y = 91.164 um on the west edge and ``alarm_clk`` at
+x = 4.428 um on the south edge.
 
 Clocks
 ------
 
-In functional operation ``axi_clk`` must be ``clk`` divided by two, with
-its rising edges aligned with those of ``clk`` at the block's ports. The
-block's constraints take ``axi_clk`` as generated from ``clk`` at its port
-with no offset, and its trees balance the two at the host bridge. Any skew
-that the chip adds between the two ports therefore comes straight off the
-margin of the paths between them, and the chip's clock plan must keep it
-within the slack that the block's sign-off reports for those paths.
+============= ========= ================================================
+Clock         Period    Relation
+============= ========= ================================================
+``clk``       1.111 ns  core clock
+``axi_clk``   2.222 ns  ``clk`` divided by two outside the block, with its
+                        rising edges aligned with those of ``clk`` at the
+                        block's ports
+``alarm_clk`` 3.215 ns  311.04 MHz from the framer, asynchronous to both
+============= ========= ================================================
+
+The constraints create ``axi_clk`` as a clock generated from ``clk`` at its
+port with no offset, so every path between the two domains is timed over
+one ``clk`` period as a synchronous path. The block's own trees balance the
+two domains inside: a chain of 15 buffers at the root of ``axi_clk``,
+sized at the fast corner, brings its mean arrival at the host bridge to
+within 0.1 ps of that of ``clk`` there. It scales with the corner unlike
+the ``clk`` tree, so at the slow corner ``axi_clk`` reaches the bridge
+about 43 ps after ``clk`` (run record "Closure"). The chip therefore aligns
+the two edges at the block's ports and does not account for the insertion
+delays inside.
+
+Any skew that the chip adds between the two ports comes off the slack of
+the paths between the domains. An ``axi_clk`` edge that arrives early at
+its port takes slack from the setup of paths from ``clk`` to ``axi_clk``
+and from the hold of paths from ``axi_clk`` to ``clk``. A late one takes
+slack from the other two. ``make clock-window`` measures the worst slack
+of each of the four groups on the final top, in a timing session at each
+corner with the functional constraints and the extraction that the top's
+sign-off run made. Each group takes every path launched on one clock and
+captured on the other, ports included. On the top of the closure (run
+record "Closure", commit bbbed0a):
+
+======================== ======= ============== ==============
+Paths                    Check   SS slack (ps)  FF slack (ps)
+======================== ======= ============== ==============
+``clk`` to ``axi_clk``   setup   +458.4         +733.9
+``clk`` to ``axi_clk``   hold    +27.5          +28.7
+``axi_clk`` to ``clk``   setup   +328.0         +744.2
+``axi_clk`` to ``clk``   hold    +106.8         +7.2
+======================== ======= ============== ==============
+
+The skew that the block tolerates at its boundary is the lower of the two
+slacks that each direction takes from:
+
+=========== ============================= ============================
+Corner      ``axi_clk`` early, at most    ``axi_clk`` late, at most
+=========== ============================= ============================
+SS          106 ps                        27 ps
+FF          7 ps                          28 ps
+**block**   **7 ps**                      **27 ps**
+=========== ============================= ============================
+
+The limits are both hold checks. At the slow corner the read data returned
+from the core side of the bridge (``u_host_bridge.rsp_rdata_q[0]``) into
+``u_host_regs.rdata_q[0]`` sets the late limit. At the fast corner an
+aging period (``u_host_regs.period_q[3][7]``) into
+``u_cfg_loader.aging_value_q[7]`` sets the early one. As a check, the same
+session moves the root of ``clk`` against ``axi_clk`` by each figure, and
+the limiting group then reads 0.0 ps at its corner. The tolerance comes on
+top of the 33 ps of setup and 8 ps of hold uncertainty that the
+constraints hold on every path, and it covers everything that the chip
+adds between the two ports: divider skew, tree skew and any jitter between
+the edges beyond that uncertainty. An early ``axi_clk`` of 7 ps at most is
+tight, and the chip's clock plan should derive ``axi_clk`` so that it can
+only lag.
+
+The sign-off command's own timer read the same crossing paths with equal
+or more slack, by up to 20 ps, on the closure's earlier top (before the
+last ECO margin), so these figures are the lower reading.
+
+``alarm_clk`` needs no relation to the other two clocks. It reaches only
+the write half of the alarm crossing, its synchronizers and the drop count,
+and every path out of its domain passes a synchronizer.
 
 In test the chip bypasses the divider, and the tester drives ``clk``,
-``axi_clk`` and ``alarm_clk`` at 10 ns each. ``alarm_clk`` is
-asynchronous to both other clocks and needs no relation to them.
+``axi_clk`` and ``alarm_clk`` at 10 ns each. The shift constraints make
+``axi_clk`` a clock of its own there, with the same period and edges as
+``clk``. The shift timing holds the same hold checks between the two as
+above (the same session in the shift mode reads the same slack), and
+capture runs on the same paths, so the tester's ``clk`` and ``axi_clk``
+must reach the ports within the same window.
 
 Resets
 ------
 
 Each clock domain has its own active-low reset, which may be asserted
-asynchronously and released at any time. The minimum lengths, what each
-reset does alone and the time until the block is ready again are given in
-the interface specification, section Resets. The clocks must run while a
-reset is held, because the block takes its resets synchronously.
+asynchronously and released at any time. Each passes a three-flop
+synchronizer with no asynchronous clear in its own domain, so the clocks
+must run while a reset is held. The minimum lengths, what each reset does
+alone and when the block is ready again are given in the interface
+specification, section Resets:
+
+=============== ============= ================================= ==========================================
+Reset           Domain        Minimum                           What it clears, alone
+=============== ============= ================================= ==========================================
+``rst_n``       ``clk``       12.9 ns (4 ``alarm_clk`` cycles)  the slices, the core side of the host
+                                                                bridge, the pipelines, the event collector,
+                                                                the aging timer and both halves of the
+                                                                alarm crossing, with every descriptor,
+                                                                request and command in flight. The slices
+                                                                then clear their memories, and the profiles
+                                                                and aging periods are loaded again.
+``axi_rst_n``   ``axi_clk``   8.9 ns (4 ``axi_clk`` cycles)     the host registers and the AXI slave, and
+                                                                ``irq`` falls. The reset values of the
+                                                                profiles and aging periods are then loaded
+                                                                into the core. A counter or summary word
+                                                                whose clear-on-read was in flight loses its
+                                                                value.
+``alarm_rst_n`` ``alarm_clk`` 12.9 ns (4 ``alarm_clk`` cycles)  both halves of the alarm crossing and
+                                                                ``ALARM_DROPS``
+=============== ============= ================================= ==========================================
+
+``rst_n`` is counted in ``alarm_clk`` cycles because the write half of the
+alarm crossing must see it. A reset shorter than its minimum is outside the
+specification. Resets may overlap in any order, and the block is ready when
+the last has ended and the core's initialization is done, at most 2,000
+``clk`` cycles after ``rst_n`` is released. Every valid and ready output of
+the packet and framer ports is low from the 12th rising edge of ``clk``
+after ``rst_n`` falls at the latest, and the AXI side's readies from the
+second rising edge of ``axi_clk`` after ``axi_rst_n`` falls.
 
 The packet processor's tracking of control-word requests must be reset
 with ``rst_n``. A request or a descriptor in flight at a core reset is
@@ -50,27 +216,63 @@ response, and a descriptor accepted then gets no command. A packet
 processor that waited for those responses would hang. After the release
 the packet-side readies stay low until the core's initialization ends.
 
-Port drivers and loads
-----------------------
+Port budgets, drivers and loads
+-------------------------------
 
-The block is timed with every input port driven by a BUFx2_ASAP7_75t_R
-and every output port loaded with 4 fF, because the neighbouring blocks
-are close. Each input port drives one buffer in the top, so the chip sees
-one buffer's input capacitance per port. The port budgets, as input and
-output delays against the port's clock, are the specification's:
+The block is timed with every input port driven by a BUFx2_ASAP7_75t_R and
+every output port loaded with 4 fF, because the neighbouring blocks are
+close. Each data input port drives one buffer in the top (BUFx2 to BUFx6f
+in the closure's final top), so the chip sees one buffer's input
+capacitance per port. The ten inputs that the specification ignores (the
+AXI PROT inputs and address bits [1:0]) drive nothing. The budgets are the
+maximum input and output delays of the specification, in the functional
+mode:
 
-================ ========================== ============= ========== ==========
-Interface        Ports                      Clock         Input      Output
-================ ========================== ============= ========== ==========
-packet side      ``pkt_*``                  ``clk``       500 ps     445 ps
-framer commands  ``fr_cmd_*``               ``clk``       555 ps     555 ps
-framer alarms    ``fr_alarm_*``             ``alarm_clk`` 1,600 ps
-host             ``s_axi_*``, ``irq``       ``axi_clk``   780 ps     780 ps
-================ ========================== ============= ========== ==========
+=================== ======================================================== ============= ======== ========
+Interface           Ports                                                    Clock         Input    Output
+=================== ======================================================== ============= ======== ========
+packet side         ``pkt_desc_valid``, ``pkt_desc_data``,                   ``clk``       500 ps
+                    ``pkt_cwreq_valid``, ``pkt_cwreq_data``
+packet side         ``pkt_desc_ready``, ``pkt_cwreq_ready``,                 ``clk``                445 ps
+                    ``pkt_cwrsp_valid``, ``pkt_cwrsp_word``
+framer commands     ``fr_cmd_ready`` in, ``fr_cmd_valid`` and                ``clk``       555 ps   555 ps
+                    ``fr_cmd_data`` out
+framer alarms       ``fr_alarm_*``                                           ``alarm_clk`` 1,600 ps
+host                ``s_axi_*`` in and out, ``irq``                          ``axi_clk``   780 ps   780 ps
+scan                ``scan_in``, ``scan_out`` and ``scan_en``: chains 0 to   chain's clock 222 ps   222 ps
+                    33 on ``clk``, 34 on ``axi_clk``, 35 on ``alarm_clk``
+=================== ======================================================== ============= ======== ========
 
-A stronger driver or a lighter load only helps. A weaker driver, a load
-above 4 fF or a budget that the neighbour cannot keep must be timed again
-with the block's Liberty views.
+Every minimum delay is 0, so a neighbour's output may change no earlier
+than the clock edge. ``test_mode`` is set before a test and holds still
+through it, and the resets have no budget: each is bounded to one ``clk``
+period (1,111 ps) into its synchronizer and has no hold check. In the shift
+mode every port has 2,000 ps, a fifth of the tester's period. The scan
+budgets are the block's own choice, and the sign-off limits hold all of the
+others.
+
+Each budget is counted from the clock edge as the block's registers of that
+domain see it. The constraints take as reference the register whose clock
+arrival lies nearest the mean of the domain. On the final top (commit
+bbbed0a, read by ``make views``, whose SDC files name them in their
+headers), those references lie this far after the edge at the clock port,
+early and late:
+
+============= ============ ============
+Clock         SS (ps)      FF (ps)
+============= ============ ============
+``clk``       468 to 529   261 to 298
+``axi_clk``   514 to 584   268 to 303
+``alarm_clk`` 92 to 108    52 to 60
+============= ============ ============
+
+A lighter load only helps, and so does a stronger driver for setup. For
+hold, without the BUFx2 in front of its inputs the top's own constraints
+still read input hold of +0.4 ps at least at the fast corner
+(``s_axi_wdata[27]``, ``make views``, commit bbbed0a), so a faster driver
+leaves almost nothing in hand. A weaker driver, a load above 4 fF or a
+budget that the neighbour cannot keep must be timed again with the block's
+Liberty views.
 
 ``irq`` is a level, active high, in the ``axi_clk`` domain. An interrupt
 controller on another clock must synchronize it.
@@ -85,13 +287,65 @@ this interface. It repairs an update lost to a reset, or dropped because
 the rate was broken, only through that repeat, so a framer that sends
 only changes leaves stale alarm bits in the control words after any reset.
 
+Power
+-----
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. Each
+slice's grid ends on its M6 straps, which are its supply pins, and the
+top's M7 straps land on them. The top's M8 and M9 straps form the mesh
+that the chip feeds (``flow/nightjar_oam/pdn.tcl``):
+
+======= ============ ======== ============ =========== ===============================================
+Layer   Direction    Width    Pitch        Straps      Where
+                              (per net)    per net
+======= ============ ======== ============ =========== ===============================================
+M7      vertical     0.544    5.4          153 or 154  over the whole block, landing on the slices'
+                                                       M6 pins
+M8      horizontal   1.6      10.8         15          the whole length, ``VSS`` at y = 3.08 + 10.8 k,
+                                                       ``VDD`` at y = 6.28 + 10.8 k
+M9      vertical     3.2      25.0         33          the whole height (y = 1.071 to 163.089),
+                                                       ``VSS`` at x = 5.08 + 25 k, ``VDD`` at
+                                                       x = 9.88 + 25 k
+======= ============ ======== ============ =========== ===============================================
+
+Widths and pitches are in um, and positions are the centre lines in the
+closure's final top. The M9 straps are the block's supply pins, 33 for each
+net, 1.6 um apart between a ``VSS`` and the next ``VDD`` strap. The chip's
+grid must meet every one of them. Sign-off fed each net over all of its M9
+pins along their whole length, so the drop below assumes a source on every
+strap. A chip that feeds the straps at fewer or shorter places must have
+the block's drop analysed again. The plan (section Power grid) assumed
+connections 16 um wide and at most 50 um apart, given to sign-off as
+source points. The sign-off configuration names no source points, so that
+case was not analysed.
+
+The requirement allows 3% of static drop on each rail, and the drops of the
+two levels add. The specification's limits share it out as follows. The
+slice is measured with its M6 pins as the sources, and the top with each
+slice as its power. The figures are the worst rail (``VDD``) of each
+level's whole sign-off run after the closure, at 0.7 V.
+
+============= ========== ============================
+Level         Limit      Measured (estimate)
+============= ========== ============================
+slice         0.5%       0.167% (1.17 mV)
+top           2.5%       1.594% (11.16 mV)
+**block**     **3.0%**   **1.761%**
+============= ========== ============================
+
+``VSS`` reads 0.16% in the slice and 1.47% at the top. Of the 3% on each
+rail, 1.24% is left for the drop of the chip's own grid down to the M9
+straps, which neither level's figure contains. The power behind these
+figures is that of the workload run on each level's final netlist (slice
+66.7 mW, top 538.2 mW with the eight slices), with every macro at 1.5 mW.
+
 Test
 ----
 
 ``scan_en`` and ``test_mode`` must both be 0 in functional operation.
 
 ============== =========== ============= ===========================================
-Phase          ``scan_en`` ``test_mode`` Effect
+Mode           ``scan_en`` ``test_mode`` Effect
 ============== =========== ============= ===========================================
 functional     0           0
 scan shift     1           1             chains shift, clock gates open
@@ -99,43 +353,117 @@ scan capture   0           1             clock gates follow their enables
 ============== =========== ============= ===========================================
 
 While ``test_mode`` is high, every valid and ready output of the block is
-held low, so the neighbours see no transfer, and the SRAM chip enables
-are held off, so scan does not write a macro. The 36 chains are mapped as
-the interface specification, section Top-level ports, states. After any
-scan test the block must be reset in all three domains, each for at least
-its minimum length, before functional use, because scan leaves arbitrary
-values in every flop.
+held low, so the neighbours see no transfer. The SRAM chip enables are held
+off while either input is high, so scan does not write a macro. The
+registers behind the memories' bank select capture an unknown value in
+capture and must be masked by the pattern generator.
 
-Power
------
+The block has 36 chains, each in one clock domain, so no chain needs a
+lockup latch. Lengths are those of the closure's final netlists, as the
+scan flush reads them.
 
-The block is fed on its M9 straps. Its IR drop analysis assumes that the
-chip's upper grid connects VDD and VSS to those straps through
-connections 16 um wide and no more than 50 um apart on each rail. A chip
-that feeds the block more sparsely must have the block's drop analysed
-again. The planned power and its density are in the plan, section Power
-grid.
+=============== ============================== ============= ==================
+Chains          Flops                          Clock         Length (flops)
+=============== ============================== ============= ==================
+4s to 4s+3      slice s, in that order         ``clk``       402, 403, 402, 402
+32              the top's ``clk`` flops        ``clk``       1,413
+33              the top's ``clk`` flops        ``clk``       1,412
+34              the top's ``axi_clk`` flops    ``axi_clk``   601
+35              the top's ``alarm_clk`` flops  ``alarm_clk`` 96
+=============== ============================== ============= ==================
+
+That makes 16,394 scan flops, and a shift of the whole block takes 1,413
+cycles. The scan flop of the kit has only an inverted output, so data is
+inverted at each flop. Chains 4s+1, 32 and 34 come out inverted at
+``scan_out``, the others true. After any scan test the block must be
+reset in all three domains, each for at least its minimum length, before
+functional use, because scan leaves arbitrary values in every flop.
+
+Memories and technology set-up
+------------------------------
+
+Every memory is built on fakeram7_256x32 (8.36 x 42.0 um) behind the
+``sram_512x32`` wrapper, two macros per 512 x 32 memory with circuit bit 8
+as the bank select:
+
+=============== ========= ======= ==========================================
+Memory          Shape     Macros  Holds
+=============== ========= ======= ==========================================
+rx_state        512 x 32  2       receive sequence, LOPS state and run, enable
+tx_state        512 x 32  2       transmit sequence, framer status
+counter 0 to 5  512 x 32  2 each  one statistics counter each
+Per slice                 16
+Block                     128
+=============== ========= ======= ==========================================
+
+The memory release withdraws the kit's 256x64 single-port shape
+(``fakeram_256x64``). ``make tech`` runs ``flow/tech/make_platform.py``,
+which copies the kit's ASAP7 platform into the build folder without that
+shape's LEF, Liberty and model, fails if any file of the copy still names
+it, and lists the files left out (``withdrawn.txt``). Every run of the
+flow reads that copy, so a netlist that uses the shape fails to link.
+``make check-withdrawn`` shows that it does and that fakeram7_256x32 still
+links. A chip that builds from the same kit should read its platform
+through the same set-up.
 
 Hand-off views
 --------------
 
-The Makefile builds the views for chip integration from the signed-off
-databases, under the build folder. None of them is kept in the repository.
+``make views`` builds the views for chip integration from the final
+databases of both levels, under the build folder. None of them is kept in
+the repository.
 
 =========== ==================================================================
 View        Content
 =========== ==================================================================
-GDS         the merged layout of ``nightjar_oam``, with the slices and macros
-LEF         the abstract of ``nightjar_oam``: outline, pins, obstructions and
-            the supply pins on M9
-Liberty     a timing model of ``nightjar_oam`` for each corner, slow (SS,
-            0.63 V, 100 C) and fast (FF)
-netlist     the gate-level Verilog of the top and of ``oam_slice``
-SPEF        parasitics of each level for each corner
-SDC         the block's constraints for the ``func`` and ``shift`` modes
+GDS         the merged layout of each level, the top's with the slices and
+            macros
+LEF         the abstract of each level: outline, pins, obstructions and the
+            supply pins (M9 at the top, M6 in the slice)
+Liberty     a timing model of each level at the slow (SS, 0.63 V, 100 C),
+            typical and fast corners
+netlist     the final gate-level Verilog of each level, with the physical cells
+            (fillers, taps) and without them
+SPEF        the extracted parasitics of each level, one file for each corner,
+            all three from the platform's one set of extraction rules
+SDC         the constraints of each level in the ``func`` and ``shift`` modes,
+            with the port budgets counted from the block's boundary
 =========== ==================================================================
 
-Each Liberty view is written in a session with only that corner loaded,
-since a session with several corners gives every view the slow corner's
-clock-to-output. The views are written from constraints without the
+Each Liberty view is written in a session with only its corner loaded,
+because a session with several corners gives every view the slow corner's
+clock-to-output. The views are written from the constraints without the
 input driving cell, so the chip's driver is timed once, by the chip.
+``make check-views`` reads every view back in a fresh session and fails on
+one that does not read, link or annotate.
+
+The SDC files give the port budgets against the clock at the block's
+clock port, one file for each mode and corner. The block's own constraints
+count each budget from a register whose clock arrives at the mean of its
+tree, so the hand-off files add that register's arrival at the corner to
+every input delay and take it off every output delay. The late arrival is
+used for an input's maximum and an output's minimum, and the early arrival
+for the other two, and each file's header names the register and its
+arrivals. A chip that times the block through its Liberty view then sees
+the input budgets of the block's sign-off exactly. Its output budgets are
+up to 65 ps tighter at the slow corner at the top (21 ps in the slice),
+because the block's own timing credits the clock path that an output's
+register shares with the reference register. ``make check-views`` holds
+every port of every file to no more slack than the block's own constraints
+give it.
+
+Estimates
+---------
+
+The memory has a typical view alone. The slice times it at every corner
+with twice the OCV derate (0.90 early, 1.10 late), and the power analysis
+takes 1.5 mW for each macro. The following figures therefore rest on it and
+are estimates:
+
+* the power and static IR drop of both levels;
+* the slack of every path into or out of a memory, all of them inside the
+  slices.
+
+The paths that set the clock skew tolerance run between the top's
+registers in the west column and pass no memory. The outline, pins, straps
+and chains are read from the layout and the netlists.
