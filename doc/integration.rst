@@ -315,9 +315,14 @@ grid must meet every one of them. Sign-off fed each net over all of its M9
 pins along their whole length, so the drop below assumes a source on every
 strap. A chip that feeds the straps at fewer or shorter places must have
 the block's drop analysed again. The plan (section Power grid) assumed
-connections 16 um wide and at most 50 um apart, given to sign-off as
-source points. The sign-off configuration names no source points, so that
-case was not analysed.
+connections 16 um wide and at most 50 um apart. Given to sign-off as
+source points (three along one strap under each connection, on every
+second strap of each net, written by ``scripts/power_sources.py``), that
+feed read 2.73% on ``VDD`` and 2.81% on ``VSS`` at the top, over its 2.5%
+share (run record "Towards release 1.0"). The chip must therefore feed every M9
+strap along its length, as sign-off did, until the top's grid is
+strengthened. M9 straps of 6.4 um brought that feed to 1.90% but break the
+deck's maximum M9 width (M9.W.5, 2 um).
 
 The requirement allows 3% of static drop on each rail, and the drops of the
 two levels add. The specification's limits share it out as follows. The

@@ -97,10 +97,3 @@ reason = "The stored run count never exceeds 126. The scan stores count_plus onl
 module = "axi_lite_slave"
 text = ["default: begin"]
 reason = "The state register is reset to IDLE and every arm of the case assigns one of the six named states, so the codes 6 and 7 never occur and the default arm is never taken."
-
-# The chip's grid feeds the top through 16 um connections no more than 50 um
-# apart on each rail, as the plan assumes (section Power grid).
-[power]
-# Feed points written by scripts/power_sources.py from the top's M9 straps
-sources.VDD = [["M9", 13.080, 24.080], ["M9", 13.080, 32.080], ["M9", 13.080, 40.080], ["M9", 13.080, 74.080], ["M9", 13.080, 82.080], ["M9", 13.080, 90.080], ["M9", 13.080, 124.080], ["M9", 13.080, 132.080], ["M9", 13.080, 140.080], ["M9", 63.080, 24.080], ["M9", 63.080, 32.080], ["M9", 63.080, 40.080], ["M9", 63.080, 74.080], ["M9", 63.080, 82.080], ["M9", 63.080, 90.080], ["M9", 63.080, 124.080], ["M9", 63.080, 132.080], ["M9", 63.080, 140.080], ["M9", 113.080, 24.080], ["M9", 113.080, 32.080], ["M9", 113.080, 40.080], ["M9", 113.080, 74.080], ["M9", 113.080, 82.080], ["M9", 113.080, 90.080], ["M9", 113.080, 124.080], ["M9", 113.080, 132.080], ["M9", 113.080, 140.080], ["M9", 163.080, 24.080], ["M9", 163.080, 32.080], ["M9", 163.080, 40.080], ["M9", 163.080, 74.080], ["M9", 163.080, 82.080], ["M9", 163.080, 90.080], ["M9", 163.080, 124.080], ["M9", 163.080, 132.080], ["M9", 163.080, 140.080], ["M9", 213.080, 24.080], ["M9", 213.080, 32.080], ["M9", 213.080, 40.080], ["M9", 213.080, 74.080], ["M9", 213.080, 82.080], ["M9", 213.080, 90.080], ["M9", 213.080, 124.080], ["M9", 213.080, 132.080], ["M9", 213.080, 140.080], ["M9", 263.080, 24.080], ["M9", 263.080, 32.080], ["M9", 263.080, 40.080], ["M9", 263.080, 74.080], ["M9", 263.080, 82.080], ["M9", 263.080, 90.080], ["M9", 263.080, 124.080], ["M9", 263.080, 132.080], ["M9", 263.080, 140.080], ["M9", 313.080, 24.080], ["M9", 313.080, 32.080], ["M9", 313.080, 40.080], ["M9", 313.080, 74.080], ["M9", 313.080, 82.080], ["M9", 313.080, 90.080], ["M9", 313.080, 124.080], ["M9", 313.080, 132.080], ["M9", 313.080, 140.080], ["M9", 363.080, 24.080], ["M9", 363.080, 32.080], ["M9", 363.080, 40.080], ["M9", 363.080, 74.080], ["M9", 363.080, 82.080], ["M9", 363.080, 90.080], ["M9", 363.080, 124.080], ["M9", 363.080, 132.080], ["M9", 363.080, 140.080], ["M9", 413.080, 24.080], ["M9", 413.080, 32.080], ["M9", 413.080, 40.080], ["M9", 413.080, 74.080], ["M9", 413.080, 82.080], ["M9", 413.080, 90.080], ["M9", 413.080, 124.080], ["M9", 413.080, 132.080], ["M9", 413.080, 140.080], ["M9", 463.080, 24.080], ["M9", 463.080, 32.080], ["M9", 463.080, 40.080], ["M9", 463.080, 74.080], ["M9", 463.080, 82.080], ["M9", 463.080, 90.080], ["M9", 463.080, 124.080], ["M9", 463.080, 132.080], ["M9", 463.080, 140.080], ["M9", 513.080, 24.080], ["M9", 513.080, 32.080], ["M9", 513.080, 40.080], ["M9", 513.080, 74.080], ["M9", 513.080, 82.080], ["M9", 513.080, 90.080], ["M9", 513.080, 124.080], ["M9", 513.080, 132.080], ["M9", 513.080, 140.080], ["M9", 563.080, 24.080], ["M9", 563.080, 32.080], ["M9", 563.080, 40.080], ["M9", 563.080, 74.080], ["M9", 563.080, 82.080], ["M9", 563.080, 90.080], ["M9", 563.080, 124.080], ["M9", 563.080, 132.080], ["M9", 563.080, 140.080], ["M9", 613.080, 24.080], ["M9", 613.080, 32.080], ["M9", 613.080, 40.080], ["M9", 613.080, 74.080], ["M9", 613.080, 82.080], ["M9", 613.080, 90.080], ["M9", 613.080, 124.080], ["M9", 613.080, 132.080], ["M9", 613.080, 140.080], ["M9", 663.080, 24.080], ["M9", 663.080, 32.080], ["M9", 663.080, 40.080], ["M9", 663.080, 74.080], ["M9", 663.080, 82.080], ["M9", 663.080, 90.080], ["M9", 663.080, 124.080], ["M9", 663.080, 132.080], ["M9", 663.080, 140.080], ["M9", 713.080, 24.080], ["M9", 713.080, 32.080], ["M9", 713.080, 40.080], ["M9", 713.080, 74.080], ["M9", 713.080, 82.080], ["M9", 713.080, 90.080], ["M9", 713.080, 124.080], ["M9", 713.080, 132.080], ["M9", 713.080, 140.080], ["M9", 763.080, 24.080], ["M9", 763.080, 32.080], ["M9", 763.080, 40.080], ["M9", 763.080, 74.080], ["M9", 763.080, 82.080], ["M9", 763.080, 90.080], ["M9", 763.080, 124.080], ["M9", 763.080, 132.080], ["M9", 763.080, 140.080], ["M9", 813.080, 24.080], ["M9", 813.080, 32.080], ["M9", 813.080, 40.080], ["M9", 813.080, 74.080], ["M9", 813.080, 82.080], ["M9", 813.080, 90.080], ["M9", 813.080, 124.080], ["M9", 813.080, 132.080], ["M9", 813.080, 140.080]]
-sources.VSS = [["M9", 5.080, 24.080], ["M9", 5.080, 32.080], ["M9", 5.080, 40.080], ["M9", 5.080, 74.080], ["M9", 5.080, 82.080], ["M9", 5.080, 90.080], ["M9", 5.080, 124.080], ["M9", 5.080, 132.080], ["M9", 5.080, 140.080], ["M9", 55.080, 24.080], ["M9", 55.080, 32.080], ["M9", 55.080, 40.080], ["M9", 55.080, 74.080], ["M9", 55.080, 82.080], ["M9", 55.080, 90.080], ["M9", 55.080, 124.080], ["M9", 55.080, 132.080], ["M9", 55.080, 140.080], ["M9", 105.080, 24.080], ["M9", 105.080, 32.080], ["M9", 105.080, 40.080], ["M9", 105.080, 74.080], ["M9", 105.080, 82.080], ["M9", 105.080, 90.080], ["M9", 105.080, 124.080], ["M9", 105.080, 132.080], ["M9", 105.080, 140.080], ["M9", 155.080, 24.080], ["M9", 155.080, 32.080], ["M9", 155.080, 40.080], ["M9", 155.080, 74.080], ["M9", 155.080, 82.080], ["M9", 155.080, 90.080], ["M9", 155.080, 124.080], ["M9", 155.080, 132.080], ["M9", 155.080, 140.080], ["M9", 205.080, 24.080], ["M9", 205.080, 32.080], ["M9", 205.080, 40.080], ["M9", 205.080, 74.080], ["M9", 205.080, 82.080], ["M9", 205.080, 90.080], ["M9", 205.080, 124.080], ["M9", 205.080, 132.080], ["M9", 205.080, 140.080], ["M9", 255.080, 24.080], ["M9", 255.080, 32.080], ["M9", 255.080, 40.080], ["M9", 255.080, 74.080], ["M9", 255.080, 82.080], ["M9", 255.080, 90.080], ["M9", 255.080, 124.080], ["M9", 255.080, 132.080], ["M9", 255.080, 140.080], ["M9", 305.080, 24.080], ["M9", 305.080, 32.080], ["M9", 305.080, 40.080], ["M9", 305.080, 74.080], ["M9", 305.080, 82.080], ["M9", 305.080, 90.080], ["M9", 305.080, 124.080], ["M9", 305.080, 132.080], ["M9", 305.080, 140.080], ["M9", 355.080, 24.080], ["M9", 355.080, 32.080], ["M9", 355.080, 40.080], ["M9", 355.080, 74.080], ["M9", 355.080, 82.080], ["M9", 355.080, 90.080], ["M9", 355.080, 124.080], ["M9", 355.080, 132.080], ["M9", 355.080, 140.080], ["M9", 405.080, 24.080], ["M9", 405.080, 32.080], ["M9", 405.080, 40.080], ["M9", 405.080, 74.080], ["M9", 405.080, 82.080], ["M9", 405.080, 90.080], ["M9", 405.080, 124.080], ["M9", 405.080, 132.080], ["M9", 405.080, 140.080], ["M9", 455.080, 24.080], ["M9", 455.080, 32.080], ["M9", 455.080, 40.080], ["M9", 455.080, 74.080], ["M9", 455.080, 82.080], ["M9", 455.080, 90.080], ["M9", 455.080, 124.080], ["M9", 455.080, 132.080], ["M9", 455.080, 140.080], ["M9", 505.080, 24.080], ["M9", 505.080, 32.080], ["M9", 505.080, 40.080], ["M9", 505.080, 74.080], ["M9", 505.080, 82.080], ["M9", 505.080, 90.080], ["M9", 505.080, 124.080], ["M9", 505.080, 132.080], ["M9", 505.080, 140.080], ["M9", 555.080, 24.080], ["M9", 555.080, 32.080], ["M9", 555.080, 40.080], ["M9", 555.080, 74.080], ["M9", 555.080, 82.080], ["M9", 555.080, 90.080], ["M9", 555.080, 124.080], ["M9", 555.080, 132.080], ["M9", 555.080, 140.080], ["M9", 605.080, 24.080], ["M9", 605.080, 32.080], ["M9", 605.080, 40.080], ["M9", 605.080, 74.080], ["M9", 605.080, 82.080], ["M9", 605.080, 90.080], ["M9", 605.080, 124.080], ["M9", 605.080, 132.080], ["M9", 605.080, 140.080], ["M9", 655.080, 24.080], ["M9", 655.080, 32.080], ["M9", 655.080, 40.080], ["M9", 655.080, 74.080], ["M9", 655.080, 82.080], ["M9", 655.080, 90.080], ["M9", 655.080, 124.080], ["M9", 655.080, 132.080], ["M9", 655.080, 140.080], ["M9", 705.080, 24.080], ["M9", 705.080, 32.080], ["M9", 705.080, 40.080], ["M9", 705.080, 74.080], ["M9", 705.080, 82.080], ["M9", 705.080, 90.080], ["M9", 705.080, 124.080], ["M9", 705.080, 132.080], ["M9", 705.080, 140.080], ["M9", 755.080, 24.080], ["M9", 755.080, 32.080], ["M9", 755.080, 40.080], ["M9", 755.080, 74.080], ["M9", 755.080, 82.080], ["M9", 755.080, 90.080], ["M9", 755.080, 124.080], ["M9", 755.080, 132.080], ["M9", 755.080, 140.080], ["M9", 805.080, 24.080], ["M9", 805.080, 32.080], ["M9", 805.080, 40.080], ["M9", 805.080, 74.080], ["M9", 805.080, 82.080], ["M9", 805.080, 90.080], ["M9", 805.080, 124.080], ["M9", 805.080, 132.080], ["M9", 805.080, 140.080]]

@@ -14,11 +14,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.6
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
-# With the chip's feed as 16 um connections 50 um apart on each rail, M8 at
-# its widest (2 um) and M9 at 6.4 um bring the top's drop to 1.9%; straps
-# of 1.6 and 3.2 um gave 2.8%.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 6.4 -spacing 1.6 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 3.2 -spacing 1.6 -pitch 25.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
