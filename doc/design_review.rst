@@ -19,7 +19,7 @@ the closure's whole runs (the slice at commit dd2e57c, the top at commit
 bbbed0a), which also gave the sign-off figures quoted. In the same runs the
 twelve testbench runs passed at both levels, on the RTL in the bench check
 and on the synthesized and final netlists in the gate simulation check.
-``make signoff`` on a clean checkout of commit b098aa0 repeated both whole
+``make signoff`` on a clean checkout of commit 8eee37e repeated both whole
 runs and ran the own checks, and every step passed. The Murphi models
 named below were run with ``make model``, as the protocol models document
 gives under Results. "Open" marks a case, or the part of one, that no test
@@ -181,11 +181,11 @@ or run covers yet.
        output must stay low while its reset holds it. The four-state reset
        simulation (``make check-xstate``, on the RTL and with
        ``XCHECK_LEVEL=gates`` on the final netlists) passed in ``make signoff``
-       at b098aa0. The paths from the synchronizers are timed in the sign-off
+       at 8eee37e. The paths from the synchronizers are timed in the sign-off
        slack check of both levels (route_02). Every flop is a scan flop
        on a chain in the floorplan check of both levels, and the scan flush
        shifts all 16,394 flops of the final netlists (both in ``make signoff``
-       at b098aa0).
+       at 8eee37e).
    * - DR-10
      - 16 macros at 1.5 mW over 0.0166 mm2 is 1.45 W/mm2 before the logic
        and about 2 W/mm2 with it. With one source point per feed 50 um
@@ -200,7 +200,7 @@ or run covers yet.
        memory's power comes from its typical-only view. The top's run takes
        each slice at the power of the slice's own run (a note of its power
        check). ``make check-ir-split`` reads both drops from the sign-off
-       reports and passed in ``make signoff`` at b098aa0.
+       reports and passed in ``make signoff`` at 8eee37e.
    * - DR-11
      - 64 alarm updates on 64 consecutive ``alarm_clk`` cycles outrun a
        drain of one a frame. With host writes taking the s3 and s5 pair of
@@ -248,7 +248,7 @@ or run covers yet.
        on a first stage.
      - Scan chains item of the floorplan check of both levels (stages in order
        and no chain ending on a first stage, on the placed netlists) and the
-       scan flush of the final netlists, both in ``make signoff`` at b098aa0.
+       scan flush of the final netlists, both in ``make signoff`` at 8eee37e.
        The sign-off crossings check does not search mode ``shift``.
    * - M-5
      - Clock gates with their test enable on ``test_mode`` leave their
@@ -325,7 +325,7 @@ or run covers yet.
        the macros.
      - slice_place_02 (section Halos and taps), taps item of the floorplan
        check of oam_slice (every row piece within 20.0 um of a tap, in
-       ``make signoff`` at b098aa0)
+       ``make signoff`` at 8eee37e)
    * - M-14
      - About 344 macro input nets a slice need hold buffers (some 1,700
        cells), and the kit's separate macro tree clocks the macros early.
@@ -349,7 +349,7 @@ or run covers yet.
      - minor
      - A target check of the project measures them.
      - ``make check-floorplan check-floorplan-top check-vt``, all passed in
-       ``make signoff`` at b098aa0
+       ``make signoff`` at 8eee37e
    * - M-17
      - The number of wires in the south strip was not written down.
      - minor

@@ -260,3 +260,8 @@ block's power being the memories'. The figures on power, IR drop and the
 paths through the memories rest on the memory's typical-only view and are
 estimates. The decks again ran on the sign-off command's own sample of
 windows.
+
+``make signoff`` on a clean checkout of commit 8eee37e (48 minutes) built
+both levels again to the same final DEFs and gave SIGNOFF PASS for both
+(slice 29 checks, top 30, the record check included) and a pass in every
+own check; the README's table gives its verdicts.
