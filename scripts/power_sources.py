@@ -5,17 +5,20 @@ import argparse
 import re
 import sys
 
-# The chip's grid meets the block through 16 um connections, no more than
-# 50 um apart on each rail. Each lands on one M9 strap of its net, and the
-# analysis takes three points along that strap under it.
+# The chip's grid meets the block through square connections 16 um wide, 50 um
+# apart on each rail. The two rails alternate along x, 25 um apart, and share
+# rows 50 um apart, all centred on the block. Each connection feeds every M9
+# strap of its net whose centreline lies under it, at three points along it.
 CONNECTION_PITCH = 50.0
 CONNECTION_WIDTH = 16.0
+POINTS_ALONG = (-CONNECTION_WIDTH / 2, 0.0, CONNECTION_WIDTH / 2)
 
 
 def straps(def_text, layer):
-    """M9 stripe centrelines by net, in um, and the die height."""
+    """Centrelines of a layer's upright stripes by net, in um, and the die size."""
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_text)
+    width = (int(die.group(3)) - int(die.group(1))) / units
     height = (int(die.group(4)) - int(die.group(2))) / units
     start = def_text.index("SPECIALNETS")
     section = def_text[start:def_text.index("END SPECIALNETS", start)]
@@ -31,7 +34,22 @@ def straps(def_text, layer):
             if x2 != "*" and x2 != x1:
                 continue
             found.setdefault(net, set()).add(int(x1) / units)
-    return {name: sorted(xs) for name, xs in found.items()}, height
+    return {name: sorted(xs) for name, xs in found.items()}, width, height
+
+
+def centred(length, pitch):
+    """As many positions at a pitch as a length holds, centred on it."""
+    count = max(1, int(length // pitch))
+    first = (length - (count - 1) * pitch) / 2
+    return [first + index * pitch for index in range(count)]
+
+
+def connections(width, height, nets):
+    """Centres of each net's connections: rails alternate along x, rows shared."""
+    columns = centred(width, CONNECTION_PITCH / len(nets))
+    rows = centred(height, CONNECTION_PITCH)
+    return {net: [(x, y) for x in columns[index::len(nets)] for y in rows]
+            for index, net in enumerate(nets)}
 
 
 def main():
@@ -40,22 +58,20 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     args = parser.parse_args()
 
-    by_net, height = straps(open(args.def_path).read(), "M9")
-    rows = int(height // CONNECTION_PITCH)
-    first_row = (height - (rows - 1) * CONNECTION_PITCH) / 2
+    by_net, width, height = straps(open(args.def_path).read(), "M9")
     lines = ["# Feed points written by scripts/power_sources.py from the top's M9 straps"]
-    for net in args.nets:
+    for net, centres in connections(width, height, args.nets).items():
         xs = by_net.get(net)
         if not xs:
             sys.exit("power_sources: no M9 straps of %s in %s" % (net, args.def_path))
-        pitch = xs[1] - xs[0]
-        step = max(1, int(round(CONNECTION_PITCH / pitch)))
         points = []
-        for x in xs[::step]:
-            for row in range(rows):
-                y = first_row + row * CONNECTION_PITCH
-                for dy in (-CONNECTION_WIDTH / 2, 0.0, CONNECTION_WIDTH / 2):
-                    points.append('["M9", %.3f, %.3f]' % (x, y + dy))
+        for x, y in centres:
+            under = [strap for strap in xs if abs(strap - x) <= CONNECTION_WIDTH / 2]
+            if not under:
+                sys.exit("power_sources: no M9 strap of %s under the connection at (%.1f, %.1f)" % (net, x, y))
+            for strap in under:
+                for dy in POINTS_ALONG:
+                    points.append('["M9", %.3f, %.3f]' % (strap, y + dy))
         lines.append("sources.%s = [%s]" % (net, ", ".join(points)))
     print("\n".join(lines))
 
