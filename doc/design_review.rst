@@ -16,9 +16,12 @@ own checks by its make target, or a run record in ``runs/``. Both levels
 were routed and signed off whole in the first full pass (route_01) and
 again after closure (route_02): every sign-off check named below passed in
 the closure's whole runs (the slice at commit dd2e57c, the top at commit
-bbbed0a), which also gave the sign-off figures quoted. In the same runs the
-twelve testbench runs passed at both levels, on the RTL in the bench check
-and on the synthesized and final netlists in the gate simulation check.
+bbbed0a), which also gave the sign-off figures quoted unless a row names
+another run. In the same runs the twelve testbench runs passed at both
+levels, on the RTL in the bench check and on the synthesized and final
+netlists in the gate simulation check. The top was laid out again with a
+stronger grid for the release and its whole run (release_01, commit
+c549db3) passed every check again.
 ``make signoff`` on a clean checkout of commit 8eee37e repeated both whole
 runs and ran the own checks, and every step passed. The Murphi models
 named below were run with ``make model``, as the protocol models document
@@ -194,13 +197,17 @@ or run covers yet.
      - serious
      - The limits give 0.5% to the slice and 2.5% to the top. Feeds are
        16 um wide connections on the M9 straps, modelled as points along
-       them. M7 straps over every slice, wide M8 and M9 straps.
-     - Sign-off ir check of oam_slice and of nightjar_oam (route_02),
-       0.167% and 1.594% against 0.5% and 2.5%. Both are estimates, since the
-       memory's power comes from its typical-only view. The top's run takes
-       each slice at the power of the slice's own run (a note of its power
-       check). ``make check-ir-split`` reads both drops from the sign-off
-       reports and passed in ``make signoff`` at 8eee37e.
+       them. M7 straps over every slice, M8 and M9 at the deck's maximum
+       width of 2 um, M9 on an 8 um pitch so that each connection covers
+       two straps of its net.
+     - Sign-off ir check of oam_slice (route_02, dd2e57c) and of
+       nightjar_oam with the feed points of ``scripts/power_sources.py``
+       (release_01, c549db3): 0.167% and 2.005% against 0.5% and 2.5%.
+       The first M9 grid (3.2 um at 25 um) read 2.73% with the same feed.
+       Both figures are estimates, since the memory's power comes from its
+       typical-only view. The top's run takes each slice at the power of
+       the slice's own run (a note of its power check). ``make
+       check-ir-split`` reads both drops from the sign-off reports.
    * - DR-11
      - 64 alarm updates on 64 consecutive ``alarm_clk`` cycles outrun a
        drain of one a frame. With host writes taking the s3 and s5 pair of

@@ -12,8 +12,10 @@ formats, registers and resets are given in the interface specification.
 These notes say what the chip must provide around the block and what the
 block hands over.
 
-The layouts described here are those of the closure (run record
-"Closure"), which took both levels through the timing ECO, and each figure
+The slice described here is the closure's (run record "Closure"), which
+took both levels through the timing ECO. The top is the release's, laid
+out again with a stronger power grid (run record "Towards release 1.0"),
+with the closure's outline, signal pins and scan chains. Each figure
 names the run that made it. Figures that rest on the memory's
 typical-only view are estimates, and the last section lists them.
 
@@ -59,7 +61,8 @@ east edge has no pins.
 
 The per-slice rows below repeat at the slice pitch of 101.52 um. For slice
 ``s`` add 101.52 s to the x range given for slice 0. The figures are read
-from the closure's final top DEF.
+from the final top DEF, whose signal pins are the same in the closure and
+the release.
 
 ============ ====== ========================================================== ====== ========================
 Edge         Layer  Ports                                                      Pins   Position (um)
@@ -117,16 +120,16 @@ slack from the other two. ``make clock-window`` measures the worst slack
 of each of the four groups on the final top, in a timing session at each
 corner with the functional constraints and the extraction that the top's
 sign-off run made. Each group takes every path launched on one clock and
-captured on the other, ports included. On the top of the closure (run
-record "Closure", commit bbbed0a):
+captured on the other, ports included. On the release top (run record
+"Towards release 1.0", commit c549db3):
 
 ======================== ======= ============== ==============
 Paths                    Check   SS slack (ps)  FF slack (ps)
 ======================== ======= ============== ==============
-``clk`` to ``axi_clk``   setup   +458.4         +733.9
-``clk`` to ``axi_clk``   hold    +27.5          +28.7
-``axi_clk`` to ``clk``   setup   +328.0         +744.2
-``axi_clk`` to ``clk``   hold    +106.8         +7.2
+``clk`` to ``axi_clk``   setup   +432.6         +729.3
+``clk`` to ``axi_clk``   hold    +32.8          +22.6
+``axi_clk`` to ``clk``   setup   +302.4         +721.9
+``axi_clk`` to ``clk``   hold    +97.9          +19.2
 ======================== ======= ============== ==============
 
 The skew that the block tolerates at its boundary is the lower of the two
@@ -135,28 +138,28 @@ slacks that each direction takes from:
 =========== ============================= ============================
 Corner      ``axi_clk`` early, at most    ``axi_clk`` late, at most
 =========== ============================= ============================
-SS          106 ps                        27 ps
-FF          7 ps                          28 ps
-**block**   **7 ps**                      **27 ps**
+SS          97 ps                         32 ps
+FF          19 ps                         22 ps
+**block**   **19 ps**                     **22 ps**
 =========== ============================= ============================
 
-The limits are both hold checks. At the slow corner the read data returned
-from the core side of the bridge (``u_host_bridge.rsp_rdata_q[0]``) into
-``u_host_regs.rdata_q[0]`` sets the late limit. At the fast corner an
-aging period (``u_host_regs.period_q[3][7]``) into
-``u_cfg_loader.aging_value_q[7]`` sets the early one. As a check, the same
+The limits are both hold checks at the fast corner. The read data returned
+from the core side of the bridge (``u_host_bridge.rsp_rdata_q[24]``) into
+``u_host_regs.rdata_q[24]`` sets the late limit, and the write data taken
+into the bridge (``u_host_bridge.a_wdata_q[29]`` into
+``u_host_bridge.req_wdata_q[29]``) sets the early one. As a check, the same
 session moves the root of ``clk`` against ``axi_clk`` by each figure, and
 the limiting group then reads 0.0 ps at its corner. The tolerance comes on
 top of the 33 ps of setup and 8 ps of hold uncertainty that the
 constraints hold on every path, and it covers everything that the chip
 adds between the two ports: divider skew, tree skew and any jitter between
-the edges beyond that uncertainty. An early ``axi_clk`` of 7 ps at most is
+the edges beyond that uncertainty. An early ``axi_clk`` of 19 ps at most is
 tight, and the chip's clock plan should derive ``axi_clk`` so that it can
 only lag.
 
 The sign-off command's own timer read the same crossing paths with equal
 or more slack, by up to 20 ps, on the closure's earlier top (before the
-last ECO margin), so these figures are the lower reading.
+last ECO margin). That comparison was not repeated on the release top.
 
 ``alarm_clk`` needs no relation to the other two clocks. It reaches only
 the write half of the alarm crossing, its synchronizers and the drop count,
@@ -253,26 +256,26 @@ others.
 
 Each budget is counted from the clock edge as the block's registers of that
 domain see it. The constraints take as reference the register whose clock
-arrival lies nearest the mean of the domain. On the final top (commit
-bbbed0a, read by ``make views``, whose SDC files name them in their
+arrival lies nearest the mean of the domain. On the release top (commit
+c549db3, read by ``make views``, whose SDC files name them in their
 headers), those references lie this far after the edge at the clock port,
 early and late:
 
 ============= ============ ============
 Clock         SS (ps)      FF (ps)
 ============= ============ ============
-``clk``       468 to 529   261 to 298
-``axi_clk``   514 to 584   268 to 303
-``alarm_clk`` 92 to 108    52 to 60
+``clk``       506 to 573   280 to 316
+``axi_clk``   559 to 633   293 to 330
+``alarm_clk`` 94 to 109    52 to 61
 ============= ============ ============
 
-A lighter load only helps, and so does a stronger driver for setup. For
-hold, without the BUFx2 in front of its inputs the top's own constraints
-still read input hold of +0.4 ps at least at the fast corner
-(``s_axi_wdata[27]``, ``make views``, commit bbbed0a), so a faster driver
-leaves almost nothing in hand. A weaker driver, a load above 4 fF or a
-budget that the neighbour cannot keep must be timed again with the block's
-Liberty views.
+A lighter load only helps, and so does a stronger driver for setup. Hold
+needs the BUFx2. With an ideal driver in its place, the top's own
+constraints read input hold of -0.48 ps at the fast corner
+(``s_axi_wdata[21]``), and the slice's -2.80 ps (``scan_in[3]``), both
+from ``make check-views`` on commit c549db3. A driver faster than the
+BUFx2, a weaker one, a load above 4 fF or a budget that the neighbour
+cannot keep must be timed again with the block's Liberty views.
 
 ``irq`` is a level, active high, in the ``axi_clk`` domain. An interrupt
 controller on another clock must synchronize it.
@@ -301,48 +304,51 @@ Layer   Direction    Width    Pitch        Straps      Where
 ======= ============ ======== ============ =========== ===============================================
 M7      vertical     0.544    5.4          153 or 154  over the whole block, landing on the slices'
                                                        M6 pins
-M8      horizontal   1.6      10.8         15          the whole length, ``VSS`` at y = 3.08 + 10.8 k,
-                                                       ``VDD`` at y = 6.28 + 10.8 k
-M9      vertical     3.2      25.0         33          the whole height (y = 1.071 to 163.089),
-                                                       ``VSS`` at x = 5.08 + 25 k, ``VDD`` at
-                                                       x = 9.88 + 25 k
+M8      horizontal   2.0      7.2          22 or 23    the whole length, ``VSS`` at y = 3.08 + 7.2 k,
+                                                       ``VDD`` at y = 6.68 + 7.2 k
+M9      vertical     2.0      8.0          103         the whole height (y = 1.071 to 163.089),
+                                                       ``VSS`` at x = 5.08 + 8 k, ``VDD`` at
+                                                       x = 9.08 + 8 k
 ======= ============ ======== ============ =========== ===============================================
 
 Widths and pitches are in um, and positions are the centre lines in the
-closure's final top. The M9 straps are the block's supply pins, 33 for each
-net, 1.6 um apart between a ``VSS`` and the next ``VDD`` strap. The chip's
-grid must meet every one of them. Sign-off fed each net over all of its M9
-pins along their whole length, so the drop below assumes a source on every
-strap. A chip that feeds the straps at fewer or shorter places must have
-the block's drop analysed again. The plan (section Power grid) assumed
-connections 16 um wide and at most 50 um apart. Given to sign-off as
-source points (three along one strap under each connection, on every
-second strap of each net, written by ``scripts/power_sources.py``), that
-feed read 2.73% on ``VDD`` and 2.81% on ``VSS`` at the top, over its 2.5%
-share (run record "Towards release 1.0"). The chip must therefore feed every M9
-strap along its length, as sign-off did, until the top's grid is
-strengthened. M9 straps of 6.4 um brought that feed to 1.90% but break the
-deck's maximum M9 width (M9.W.5, 2 um).
+final top. The M9 straps are the block's supply pins, 2 um apart between a
+``VSS`` and the next ``VDD`` strap. M8 and M9 are at the deck's maximum
+width of 2 um, so M9 stands on a close pitch instead of in wide straps.
+
+The grid is sized for the feed that the plan (section Power grid) assumes:
+the chip's grid meets the M9 straps through connections 16 um wide and no
+more than 50 um apart on each rail. Any such connection covers two M9
+straps of its net. Sign-off is given the feed as source points, written by
+``scripts/power_sources.py`` from the final DEF: connections 16 um square,
+``VDD`` at x = 14.72 + 50 k and ``VSS`` at x = 39.72 + 50 k, both in rows
+at y = 32.08, 82.08 and 132.08, with three points along every strap of the
+net under each connection. A chip that feeds the straps further apart or
+through narrower connections must have the top's drop analysed again with
+its own points.
 
 The requirement allows 3% of static drop on each rail, and the drops of the
 two levels add. The specification's limits share it out as follows. The
 slice is measured with its M6 pins as the sources, and the top with each
-slice as its power. The figures are the worst rail (``VDD``) of each
-level's whole sign-off run after the closure, at 0.7 V.
+slice as its power and the feed points above. The figures are the worst
+rail (``VDD``) of each level's whole sign-off run (the slice's after the
+closure, the top's on the release grid, run record "Towards release 1.0"),
+at 0.7 V.
 
 ============= ========== ============================
 Level         Limit      Measured (estimate)
 ============= ========== ============================
 slice         0.5%       0.167% (1.17 mV)
-top           2.5%       1.594% (11.16 mV)
-**block**     **3.0%**   **1.761%**
+top           2.5%       2.005% (14.0 mV)
+**block**     **3.0%**   **2.172%**
 ============= ========== ============================
 
-``VSS`` reads 0.16% in the slice and 1.47% at the top. Of the 3% on each
-rail, 1.24% is left for the drop of the chip's own grid down to the M9
-straps, which neither level's figure contains. The power behind these
-figures is that of the workload run on each level's final netlist (slice
-66.7 mW, top 538.2 mW with the eight slices), with every macro at 1.5 mW.
+``VSS`` reads 0.16% in the slice and 1.87% at the top, whose worst points
+lie inside ``u_slice6`` (``VDD``) and ``u_slice1`` (``VSS``). Of the 3% on each rail, 0.83% is left for the drop of the chip's own grid
+down to the M9 straps, which neither level's figure contains. The power
+behind these figures is that of the workload run on each level's final
+netlist (slice 66.7 mW, top 538.3 mW with the eight slices), with every
+macro at 1.5 mW.
 
 Test
 ----
@@ -451,7 +457,7 @@ used for an input's maximum and an output's minimum, and the early arrival
 for the other two, and each file's header names the register and its
 arrivals. A chip that times the block through its Liberty view then sees
 the input budgets of the block's sign-off exactly. Its output budgets are
-up to 65 ps tighter at the slow corner at the top (21 ps in the slice),
+up to 60 ps tighter at the slow corner at the top (21 ps in the slice),
 because the block's own timing credits the clock path that an output's
 register shares with the reference register. ``make check-views`` holds
 every port of every file to no more slack than the block's own constraints

@@ -12,3 +12,4 @@ top_route_02,sign-off,0.054,0.000,0.008,0,0,136161
 slice_closure,sign-off,0.183,0.000,0.007,0,0,13600
 top_closure,sign-off,0.079,0.000,0.007,0,0,136161
 top_feed_trial,sign-off,0.071,0.000,0.002,0,66,136161
+top_release,sign-off,0.071,0.000,0.002,0,0,136161

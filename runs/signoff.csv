@@ -3,19 +3,19 @@ nightjar_oam,bench_cmd_latency_max_cycles,4
 nightjar_oam,bench_egress_cycles_per_event,6
 nightjar_oam,bench_ingress_cycles_per_event,6
 nightjar_oam,bench_ready_wait_max_cycles,5
-nightjar_oam,cell_area_um2,2349.19
+nightjar_oam,cell_area_um2,2341.64
 nightjar_oam,core_area_um2,134019
 nightjar_oam,die_area_um2,136161
 nightjar_oam,excepted_endpoints,172
 nightjar_oam,exceptions,12
-nightjar_oam,hold_slack_ns,0.00731
+nightjar_oam,hold_slack_ns,0.001915
 nightjar_oam,max_delays_ns,1.111
 nightjar_oam,period_ns,1.111
-nightjar_oam,power_mw,538.221
-nightjar_oam,setup_slack_ns,0.079391
+nightjar_oam,power_mw,538.272
+nightjar_oam,setup_slack_ns,0.07142
 nightjar_oam,synth_cells,10081
 nightjar_oam,timed_endpoints,17354
-nightjar_oam,wire_length_um,223136
+nightjar_oam,wire_length_um,224194
 oam_slice,bench_cmd_latency_max_cycles,4
 oam_slice,bench_egress_cycles_per_event,6
 oam_slice,bench_ingress_cycles_per_event,6
