@@ -22,8 +22,8 @@ levels, on the RTL in the bench check and on the synthesized and final
 netlists in the gate simulation check. The top was laid out again with a
 stronger grid for the release and its whole run (release_01, commit
 c549db3) passed every check again.
-``make signoff`` on a clean checkout of commit 8eee37e repeated both whole
-runs and ran the own checks, and every step passed. The Murphi models
+``make signoff`` on a clean checkout of commit 174e555 (release 1.0)
+repeated both whole runs and ran the own checks, and every step passed. The Murphi models
 named below were run with ``make model``, as the protocol models document
 gives under Results. "Open" marks a case, or the part of one, that no test
 or run covers yet.

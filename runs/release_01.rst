@@ -99,8 +99,11 @@ each extraction in turn, the launch and capture clocks arrive 293.2 and
 337.7 ps after the edge on sign-off's, and 283.5 and 321.0 ps on the
 ECO's, so sign-off's extraction puts 7 ps more skew between those two
 leaves. The end meets hold with the 8 ps of hold uncertainty on top; the
-ECO's margin of 10 ps did not cover the difference here, and the cause
-of the two extractions' difference was not traced.
+ECO's margin of 10 ps did not cover the difference here. Over the top's
+nets sign-off's extraction holds less capacitance than the ECO's (39.9
+against 43.6 pF in all, 1.21 against 1.29 pF on the clock nets), so the
+later arrivals must come from the wires' resistance, which was not
+compared; the cause was not traced further.
 
 Release bars
 ------------
@@ -142,3 +145,16 @@ must be, the SDC reads input hold of -0.48 ps at the top
 (``s_axi_wdata[21]``) and -2.80 ps in the slice (``scan_in[3]``) at the
 fast corner; with the BUFx2 that the specification puts in front of every
 input, both levels meet hold.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 174e555. On a clean checkout of it (empty build
+folder), ``make signoff`` ran for 55 minutes and every step passed: both
+levels SIGNOFF PASS (slice 29 checks, top 30), flat timing (SS +0.072 ns
+setup, FF +0.002 ns hold), floorplan at both levels, SLVT share, IR split
+(2.172% of 3%), four-state on the RTL and the final netlists, scan flush of
+36 chains, the views' read-back and the withdrawn-shape search. Its final
+DEFs of both levels are byte-equal to those of the runs above. ``make
+views`` then passed on the same checkout. CI (``.ci/run`` on a clean clone
+with an empty HOME) passed on the same commit in 20 minutes.
