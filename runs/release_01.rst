@@ -111,7 +111,8 @@ Release bars
 ``signoff run signoff/oam_slice.toml --release`` on the slice (commit
 c9dcac4, layout as at dd2e57c) said SIGNOFF PASS with 29 checks passed,
 the record check included. Nothing that the slice's layout or sign-off
-reads has changed since. ``signoff run signoff/nightjar_oam.toml
+reads has changed since, and the slice's release run at commit ecdecf8
+said the same (``SIGNOFF PASS oam_slice: 29 passed``, record 18 of 18). ``signoff run signoff/nightjar_oam.toml
 --release`` on the release grid (commit c549db3, with the record of the
 ``--record`` run above) said:
 
@@ -157,4 +158,5 @@ setup, FF +0.002 ns hold), floorplan at both levels, SLVT share, IR split
 36 chains, the views' read-back and the withdrawn-shape search. Its final
 DEFs of both levels are byte-equal to those of the runs above. ``make
 views`` then passed on the same checkout. CI (``.ci/run`` on a clean clone
-with an empty HOME) passed on the same commit in 20 minutes.
+with an empty HOME) passed on the same commit in 20 minutes, and on the
+commit that added these verdicts (ecdecf8) in 18.
