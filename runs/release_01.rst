@@ -99,11 +99,24 @@ each extraction in turn, the launch and capture clocks arrive 293.2 and
 337.7 ps after the edge on sign-off's, and 283.5 and 321.0 ps on the
 ECO's, so sign-off's extraction puts 7 ps more skew between those two
 leaves. The end meets hold with the 8 ps of hold uncertainty on top; the
-ECO's margin of 10 ps did not cover the difference here. Over the top's
-nets sign-off's extraction holds less capacitance than the ECO's (39.9
-against 43.6 pF in all, 1.21 against 1.29 pF on the clock nets), so the
-later arrivals must come from the wires' resistance, which was not
-compared; the cause was not traced further.
+ECO's margin of 10 ps did not cover the difference here. Over all the
+top's nets sign-off's extraction holds less capacitance than the ECO's
+(39.9 against 43.6 pF), and so do the clock tree's leaf nets, but the
+trunk nets above them read 7 to 11% more with the same resistance:
+
+=================== ================ ================ ==============
+Net                 ECO (fF, ohm)    Sign-off         Layers
+=================== ================ ================ ==============
+clknet_0_clk        14.96, 1,749     16.22, 1,760     M1 to M7
+clknet_2_1_0_clk    17.59, 1,972     18.95, 1,981
+clknet_3_0__f_clk   15.78, 1,868     17.59, 1,880
+clknet_leaf_45_clk  6.48, 2,255      5.83, 2,310
+=================== ================ ================ ==============
+
+The trunks run partly on M7, under the M8 straps that the release grid
+made denser, and the closure's top (sparser M8) showed a gap of only
+2.5 ps between the ECO and sign-off at its worst hold end. That points to
+the coupling to M8, but it was not shown.
 
 Release bars
 ------------
