@@ -429,3 +429,117 @@ or run covers yet.
        gate stays closed in capture with ``test_mode`` high and ``scan_en``
        low, and a second run with the test enable wired to ``test_mode`` must
        fail.
+
+Release 1.1
+-----------
+
+The functional ECO of release 1.1 changes the priority between framer
+updates and the host, so the change got the same review by reading. The
+reviewer was given the requirements, the revised interface specification
+and the RTL change, and nothing else. Nothing was run in that review. The
+findings R11-1 to R11-10 below were answered in the specification, and
+the runs named were made on the patched RTL with the testbench of release
+1.1 (``make eco-bench``, and the sign-off command's bench and gate
+simulation checks in the ECO's whole run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R11-1
+     - The bound of 80 ``axi_clk`` cycles on a slice access at any framer
+       rate could not be recomputed, because the specification gave
+       neither the slice's hold, the updates in flight below the crossing
+       nor the rate at which the hold drains.
+     - moderate
+     - The specification gives the hold (two entries, one update a
+       frame), the path below the crossing (10 cycles) and the sum, 115
+       ``clk`` or 62 ``axi_clk`` cycles.
+     - ``alarm_burst_bound`` (3,000 updates at one per ``alarm_clk`` cycle
+       to slice 5 with host reads and writes of slices 5, 0, 2, 4 and 6;
+       longest slice access 55 ``axi_clk`` cycles) and ``alarm_rx_burst``
+       (48). Both fail on release 1.0.
+   * - R11-2
+     - That no update is dropped at the framer's rate rested on a figure
+       measured in the testbench.
+     - moderate
+     - The specification now argues it: updates leave the crossing at
+       least 10 ``clk`` cycles apart, a slice's hold never holds two of
+       them, and an access is answered within 40 cycles of entering the
+       core, against the 64 that start the hold.
+     - Every run that keeps the framer's rate reads ``ALARM_DROPS`` and
+       every ``SLICE_STATUS.alarm_hold_overflow`` as 0 at its end. The
+       reviewer's case with the framer's scan order into one slice and
+       continuous RX reads and TX writes of it is open.
+   * - R11-3
+     - After a burst, an update within the rate to another slice could be
+       dropped while the crossing is still held, which the specification
+       allowed only for updates that break the rate.
+     - moderate
+     - Any update may now be dropped from an update that breaks the rate
+       until the host access then waiting is answered, and the framer's
+       next scan repairs it.
+     - ``alarm_burst_bound`` checks after the burst that the framer's scan
+       repairs every stored status.
+   * - R11-4
+     - The window in which the crossing is held could not be seen at the
+       ports, so ``ALARM_DROPS`` could not be predicted.
+     - moderate
+     - The window is tied to the AXI handshake (the access enters the
+       core at most 4 cycles after it) and to the crossing's two entries.
+       The exact count stays unpredicted at the ports.
+     - ``alarm_burst_bound`` checks that drops were counted, not their
+       number. The number is open.
+   * - R11-5
+     - The bound of 128 ``clk`` cycles from a framer update to its stored
+       status did not hold for updates delayed behind a held crossing.
+     - moderate
+     - The bound is given while the framer keeps its rate.
+     - The existing check in every run, which ``alarm_burst_bound`` no
+       longer applies during its burst.
+   * - R11-6
+     - The bound of 16 ``clk`` edges on the first rise of the readies after
+       ``axi_rst_n`` falls could not be derived.
+     - moderate
+     - The specification gives the path: the level falls at edge 1,
+       reaches slice ``s`` at edge ``s + 3``, and the readies follow 6
+       edges later, so slice 7 can rise at edge 16 and no later.
+     - ``reset_axi_init_end`` (``axi_rst_n`` falling in each cycle from 24
+       before to 8 after the readies' first rise) meets the bound at exactly
+       16 edges in slice 7, with no margin. ``reset_axi_late`` fails on
+       release 1.0.
+   * - R11-7
+     - After a host reset of minimum length, a slice could raise its
+       readies before the reload ended, and the 16-cycle bound on
+       ``STATUS.core_ready`` then conflicted with the new table, because
+       "reset in progress" was not defined.
+     - moderate
+     - A host interface reset is in progress until its reload has ended.
+     - ``reset_axi_reload`` (a minimum-length reset falling in each of 48
+       cycles after an earlier one, with accesses in the first cycle after
+       it) and ``reset_axi_init_end``.
+   * - R11-8
+     - The table of accesses to one circuit had no row for a host read of
+       ``RX`` meeting a framer update, and did not say that an update to one
+       circuit delays an access to another.
+     - moderate
+     - Row added: the update goes first, for any circuit of the slice.
+     - ``alarm_burst_bound`` (RX reads and TX writes of slice 5 during the
+       burst, each within the bound of R11-1).
+   * - R11-9
+     - ``SLICE_STATUS.alarm_hold_overflow`` had no rule for a drop in the
+       same cycle as its clear-on-read.
+     - minor
+     - The bit stays set, as the RTL of release 1.0 already does.
+     - Open: no run sets the bit in the cycle of its read.
+   * - R11-10
+     - "Accepted" and "response" were not defined for the bound, and the
+       specification quoted a measured figure.
+     - minor
+     - Both are defined under Response bounds, and the figure went.
+     - Wording only.

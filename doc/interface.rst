@@ -162,6 +162,41 @@ scan (52.7 us) after the block is ready again.
 An update is written to the circuit's transmit state. When it differs from
 the stored status, an event is raised (framer status changed).
 
+A slice takes at most one framer update a frame from a hold of two
+entries, and an update goes ahead of a host read of ``RX`` or a host
+write of ``TX`` waiting in the same frame, whatever their circuits (table
+under Access to one circuit from several sources). Updates that find the
+hold full are dropped. A framer that breaks its rate could therefore hold
+such an access for as long as it goes on, so the host bridge bounds the
+wait. A slice access enters the core at most 4 ``clk`` cycles after its
+AXI request is accepted (the AR handshake for a read, the AW and W
+handshakes for a write). Once it has been in the core for 64 ``clk``
+cycles without an answer, the crossing passes no further update until the
+answer has reached the bridge. Updates that then find the crossing's two
+entries full are dropped and counted in ``ALARM_DROPS``, and updates
+already past the crossing that find the slice's hold full set
+``SLICE_STATUS.alarm_hold_overflow``. From an update that breaks the
+framer's rate until the host access then waiting is answered, any update
+may be dropped in this way, and the framer's next scan repairs it.
+
+Within the framer's rate the crossing is never held. Updates leave the
+crossing at least 10 ``clk`` cycles apart and keep that spacing to the
+slices, so a slice's hold never holds more than one of them and a host
+access loses at most one frame to each. A slice access is then answered
+within 40 ``clk`` cycles of entering the core (9 to reach slice 7, 6 to
+its decision cycle, 6 for an update, 4 for the memory access and 9 back),
+well inside the 64.
+
+Above the rate, the hold begins at most 68 ``clk`` cycles after the
+request was accepted. The updates below the crossing then reach the
+slice within 10 cycles (its output register and the eight stages of the
+alarm pipeline), the slice's hold is left with at most two entries and
+empties within three frames, and the access is granted at the next
+decision cycle and answered as above. That is 68 + 10 + 18 + 6 + 4 + 9 =
+115 ``clk`` cycles, and with the handover to the AXI side the answer comes
+within 62 ``axi_clk`` cycles of the request, which the bound of 80 under
+Response bounds covers.
+
 Sequence checking
 -----------------
 
@@ -399,7 +434,8 @@ Offset       Name            Access Fields
 ============ =============== ====== ================================================
 0x8000+4w    SUMMARY[w]      R      changed bits of circuits 32w to 32w+31,
                                     clear-on-read (w = 0 to 15)
-0x8040       SLICE_STATUS    R      [0] alarm_hold_overflow, clear-on-read
+0x8040       SLICE_STATUS    R      [0] alarm_hold_overflow, clear-on-read; a drop in
+                                    the same cycle as the read leaves it set
 ============ =============== ====== ================================================
 
 Access to one circuit from several sources
@@ -430,6 +466,9 @@ host read of a counter and a descriptor     order free; no increment lost or
 host read of TX and a control-word request  order free
 host write of TX and a control-word request order free; neither update is lost
 host write of TX and a framer update        the framer update goes first
+host read of RX and a framer update, on     the framer update goes first, for any
+any circuit of the slice                    circuit of that slice; see Framer alarm
+                                            update for the bound on the wait
 framer update and a control-word request    order free: the word carries the old
                                             or the new L and M
 descriptor and a control-word request       the word's R is the LOPS state before
@@ -483,15 +522,42 @@ rst_n         12.9 ns      Clears the slices, the core side of the host bridge, 
 axi_rst_n     8.9 ns       Returns the host registers to their reset values and the
               (4 axi_clk   AXI slave to idle; ``irq`` falls. The core side of the
               cycles)      bridge completes and discards any access in flight, and
-                           core addresses are not accepted again until it is idle.
-                           The reset values of the profiles and aging periods are
-                           then loaded into the core. A counter or summary word whose
-                           clear-on-read access was in flight loses its value.
+                           core addresses are not accepted again until it is idle
+                           and the reload below has ended. The reset values of the
+                           profiles and aging periods are then loaded into the core,
+                           and ``STATUS.core_ready`` rises. A counter or summary word
+                           whose clear-on-read access was in flight loses its value.
+                           The packet side is described below.
 alarm_rst_n   12.9 ns      Clears both halves of the alarm crossing and
               (4 alarm_clk ``ALARM_DROPS``. Updates in the crossing are lost and
               cycles)      repaired by the framer's scan. Updates are ignored while
                            the crossing is in reset.
 ============= ============ ===============================================================
+
+A host interface reset alone does not stop a core that is running. The
+slices keep their packet-side readies and go on with the profiles that they
+hold until the reload replaces them with the reset values. A slice whose
+initialization is still going on when ``axi_rst_n`` falls waits for that
+reload instead, so that it starts on the loaded values. The level that it
+waits for falls at the first ``clk`` edge after ``axi_rst_n`` falls and
+reaches slice ``s`` at edge ``s + 3``. A slice that ended its
+initialization by then starts its frame and raises its readies 6 edges
+later, at edge 16 at the latest (slice 7). The testbench checks these
+bounds around a host interface reset:
+
+==================================================== ===============================
+What                                                 Bound
+==================================================== ===============================
+packet-side readies rising for the first time after  only up to the 16th rising
+a core reset, while ``axi_rst_n`` is low or its      edge of ``clk`` after
+reload is going on                                   ``axi_rst_n`` falls
+``STATUS.core_ready`` reading 1 after the            16 ``clk`` cycles, as after a
+packet-side readies first rise, where they rose      core reset
+after the reload
+``STATUS.core_ready`` reading 1 after ``axi_rst_n``  64 ``clk`` cycles
+rises, where the core's initialization has ended
+packet-side readies of a running core                unchanged by ``axi_rst_n``
+==================================================== ===============================
 
 Every accepted AXI request is answered within 200 ``axi_clk`` cycles,
 resets included. A reset shorter than its minimum is outside this
@@ -504,13 +570,17 @@ Response bounds
 ---------------
 
 These bounds hold whenever no reset is in progress, and the testbench
-checks them.
+checks them. A host interface reset is in progress until the reload that
+follows it has ended. An accepted request is one whose AR handshake, or
+AW and W handshakes, has happened, and its response is the first cycle of
+RVALID or BVALID.
 
 ==================================================== ===============================
 What                                                 Bound
 ==================================================== ===============================
 framer update taken at the ports to the stored       128 ``clk`` cycles
-status of its circuit (when not dropped)
+status of its circuit (when not dropped), while the
+framer keeps its rate
 a change of state to its event in the top event FIFO 192 ``clk`` cycles
 or its bit in the changed vector
 a PROFILE or AGING write to its effect in the slices 64 ``clk`` cycles after the write
@@ -522,6 +592,8 @@ falls
 ``STATUS.core_ready`` reading 1 after the            16 ``clk`` cycles (the status
 packet-side readies first rise                       crosses to the AXI side)
 an accepted AXI request to its response              200 ``axi_clk`` cycles
+an accepted access to a slice address to its         80 ``axi_clk`` cycles, at any
+response                                             framer rate
 ==================================================== ===============================
 
 Integration
