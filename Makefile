@@ -30,6 +30,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 
 help:
 	@echo 'make tech | check-withdrawn | synth-slice | synth-top | equiv-slice | test | ci | signoff-early | signoff | views | check-views | check-withdrawn-views'
+	@echo 'release 1.1: make eco-tree | eco-bench | eco-bench-frozen | synth-eco-top | patch-top | equiv-eco-top | views-eco'
 
 # Stage keys
 # A key holds the hash of a stage's inputs and settings. It is rewritten only
@@ -151,6 +152,8 @@ SIGNOFF_JOBS ?= 8
 signoff-bench:
 	signoff run signoff/oam_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
 	signoff run signoff/nightjar_oam.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
+	$(MAKE) eco-tree
+	signoff run signoff/nightjar_oam_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
 
 signoff-early: $(PLACED)/oam_slice.def $(TOP_SYNTH)/nightjar_oam.v
 	signoff run signoff/oam_slice.toml --early $(PLACED)/oam_slice.def
@@ -158,8 +161,9 @@ signoff-early: $(PLACED)/oam_slice.def $(TOP_SYNTH)/nightjar_oam.v
 
 # Whole sign-off
 # Both levels are built to GDS and through their timing ECO, the slice first,
-# and each is signed off whole.
-# The own checks follow. Every step runs, its verdict goes to the verdict file,
+# and each is signed off whole. The functional ECO of release 1.1 then runs
+# on the top's final database, and is signed off whole with its own
+# configuration. The own checks follow, on both hierarchies. Every step runs, its verdict goes to the verdict file,
 # and the target fails at the end if any step failed.
 VERDICTS := $(BUILD)/signoff/verdicts.tsv
 FINAL_SLICE_NETLIST = $(SLICE_FINAL)/6_final.v
@@ -176,6 +180,7 @@ signoff:
 	$(MAKE) eco-slice
 	$(MAKE) abstract-slice
 	$(MAKE) eco-top
+	$(MAKE) patch-top
 	$(MAKE) views
 	@mkdir -p $(dir $(VERDICTS)) && : > $(VERDICTS)
 	$(call verdict,signoff_oam_slice,signoff run signoff/oam_slice.toml -j $(SIGNOFF_JOBS))
@@ -191,6 +196,18 @@ signoff:
 	$(call verdict,scan_flush,$(MAKE) scan-flush-cases scan-flush-slice scan-flush-top)
 	$(call verdict,views_read_back,$(MAKE) check-views-cases check-views)
 	$(call verdict,withdrawn_views,$(MAKE) check-withdrawn-views)
+	$(call verdict,signoff_nightjar_oam_eco,signoff run signoff/nightjar_oam_eco.toml -j $(SIGNOFF_JOBS))
+	$(call verdict,eco_equivalence,$(MAKE) equiv-eco-top)
+	$(call verdict,eco_flat_timing,$(MAKE) flat-timing-eco)
+	$(call verdict,eco_floorplan_top,$(MAKE) check-floorplan-eco-top)
+	$(call verdict,eco_slvt_share,$(MAKE) check-vt-eco)
+	$(call verdict,eco_ir_split,$(MAKE) check-ir-split-eco)
+	$(call verdict,eco_xstate_rtl,$(MAKE) check-xstate-eco)
+	$(call verdict,eco_xstate_gates,$(MAKE) check-xstate-eco XCHECK_LEVEL=gates)
+	$(call verdict,eco_scan_flush,$(MAKE) scan-flush-eco)
+	$(call verdict,eco_views_read_back,$(MAKE) check-views-eco)
+	$(call verdict,eco_withdrawn_views,$(MAKE) check-withdrawn-views-eco)
+	$(call verdict,bench_misses_1_0,$(MAKE) bench-misses)
 	$(PYTHON) scripts/verdicts.py $(VERDICTS)
 
 # Tests
@@ -214,8 +231,10 @@ bench-misses:
 # The RTL is frozen: a changed file needs a manifest line with its reason.
 check-freeze:
 	$(PYTHON) scripts/check_freeze.py
+	$(PYTHON) scripts/check_freeze.py --folder tb --manifest runs/tb_freeze.tsv
 
-test: check-withdrawn check-freeze unit bench-misses check-xstate check-vt-cases check-ir-split-cases scan-trace-cases
+test: check-withdrawn check-freeze unit bench-misses eco-bench eco-bench-frozen eco-bench-cases check-xstate check-vt-cases \
+      check-ir-split-cases scan-trace-cases
 	$(PYTHON) -m pytest -p no:cacheprovider tests -q
 
 # Continuous integration

@@ -36,6 +36,21 @@ the circuit stays out of LOPS. A further test replaces the model's gap
 rule with one that adds the two counts and shows that this case then
 fails.
 
+Since release 1.1 the model follows the core through its initialization
+and a host interface reset. ``reset_core(initialize=False)`` leaves the
+slices initializing until ``end_initialization``, and ``begin_host_reset``
+and ``end_host_reset`` mark the two ends of a host interface reset and its
+reload. A running core keeps its readies and the profiles it holds until
+the reload, while a core that is still initializing waits for the reload and
+starts on the reset values. ``STATUS.core_ready`` reads 1 once the core runs
+and no reload is pending. ``hold_crossing`` and ``release_crossing`` stand
+for a host access that has waited 64 cycles in a slice. While it is held the
+crossing keeps two updates and counts every further one in ``ALARM_DROPS``,
+and on release the two go on in order. The ECO changes the host bridge, the
+alarm crossing and the configuration loader at the top and nothing in the
+slice, so the slot table and its priorities are those of release 1.0 and
+the slot-table Murphi model below is unchanged.
+
 Where the specification leaves a choice, the model takes the one below.
 Each is an open question for the specification until it says so.
 

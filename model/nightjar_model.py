@@ -20,6 +20,7 @@ AGING_MIN = 3072
 AGING_MAX = (1 << 24) - 1
 
 SLICE_FIFO_DEPTH = 8
+CROSSING_DEPTH = 2
 TOP_FIFO_DEPTH = 32
 SUMMARY_WORDS = 16
 
@@ -252,27 +253,72 @@ class NightjarModel:
         self.irq_enable = 0
         self.alarm_drop_flag = False
         self.alarm_drops = 0
+        self.host_in_reset = False
+        self.crossing = deque()
+        self.crossing_held = False
         self.reset_core()
 
     # Resets
 
-    def reset_core(self):
+    def reset_core(self, initialize=True):
+        """Core reset. With initialize=False the slices stay in their
+        initialization until end_initialization."""
         self.slices = [Slice(index) for index in range(SLICES)]
         self.top_events = deque()
         self.collect_next = 0
         self.aging_phase = [0] * PROFILES
         self.commands = [[] for _ in range(SLICES)]
-        self.load_profiles()
+        self.crossing.clear()
+        self.crossing_held = False
+        self.initializing = True
+        self.running = False
+        self.reload_pending = True
+        if initialize:
+            self.end_initialization()
 
-    def reset_host(self):
+    def end_initialization(self):
+        """The slices have cleared their memories. They start on the loaded
+        profiles, and wait for the reload while a host interface reset goes on."""
+        self.initializing = False
+        if not self.host_in_reset:
+            self.load_profiles()
+            self.reload_pending = False
+            self.running = True
+
+    def begin_host_reset(self):
+        """axi_rst_n falls. A running core keeps going on the profiles it holds."""
+        self.host_in_reset = True
+        self.reload_pending = True
         self.host_profiles = [Profile() for _ in range(PROFILES)]
         self.host_aging = [0] * PROFILES
         self.irq_enable = 0
         self.alarm_drop_flag = False
+
+    def end_host_reset(self):
+        """axi_rst_n rises and the reload of the reset values ends."""
+        self.host_in_reset = False
+        if self.initializing:
+            return
         self.load_profiles()
+        self.reload_pending = False
+        self.running = True
+
+    def reset_host(self):
+        self.begin_host_reset()
+        self.end_host_reset()
 
     def reset_alarm(self):
         self.alarm_drops = 0
+        self.crossing.clear()
+
+    @property
+    def packet_ready(self):
+        """The packet-side readies rise in the admission cycles."""
+        return self.running
+
+    @property
+    def core_ready(self):
+        return self.running and not self.reload_pending
 
     def load_profiles(self):
         self.profiles = [Profile(p.entry, p.exit) for p in self.host_profiles]
@@ -405,6 +451,27 @@ class NightjarModel:
         return word
 
     def framer_update(self, circuit, status):
+        """An update at the ports. While a host access holds the crossing it
+        waits there, and one that finds the crossing full is dropped."""
+        if self.crossing_held:
+            if len(self.crossing) < CROSSING_DEPTH:
+                self.crossing.append((circuit, status))
+            else:
+                self.alarm_crossing_drop()
+            return
+        self.apply_framer_update(circuit, status)
+
+    def hold_crossing(self):
+        """A host access to a slice has waited 64 clk cycles."""
+        self.crossing_held = True
+
+    def release_crossing(self):
+        """The held access is answered, and the waiting updates go on in order."""
+        self.crossing_held = False
+        while self.crossing:
+            self.apply_framer_update(*self.crossing.popleft())
+
+    def apply_framer_update(self, circuit, status):
         slice_index = (circuit >> 9) & 7
         tx = self.slices[slice_index].tx[circuit & 0x1FF]
         if tx.status != status & 0xF:
@@ -507,7 +574,7 @@ class NightjarModel:
         if offset == REG_ID:
             return OKAY, ID_VALUE
         if offset == REG_STATUS:
-            return OKAY, 1
+            return OKAY, int(self.core_ready)
         if offset == REG_IRQ_STATUS:
             if self.auto_collect:
                 self.collect()

@@ -692,6 +692,78 @@ def test_slice_status_clear_on_read():
     assert model.read(address) == (OKAY, 0)
 
 
+def test_held_crossing_counts_its_drops():
+    model = NightjarModel()
+    model.framer_update(7, STATUS_LOS)
+    model.hold_crossing()
+    for status in (STATUS_AIS, STATUS_RDI, STATUS_LOF, STATUS_AIS, STATUS_LOS):
+        model.framer_update(7, status)
+    assert model.read(REG_ALARM_DROPS) == (OKAY, 3)
+    assert model.read(REG_IRQ_STATUS)[1] & IRQ_ALARM_DROP
+    assert model.read(circuit_address(0, 7, WORD_TX))[1] >> 16 == STATUS_LOS
+
+    # The two that waited are applied in order, and the next scan repairs
+    # the status that the drops lost.
+    model.release_crossing()
+    assert model.read(circuit_address(0, 7, WORD_TX))[1] >> 16 == STATUS_RDI
+    model.framer_update(7, STATUS_LOS)
+    assert model.read(circuit_address(0, 7, WORD_TX))[1] >> 16 == STATUS_LOS
+    assert model.read(REG_ALARM_DROPS) == (OKAY, 3)
+
+
+def test_crossing_not_held_drops_nothing():
+    model = NightjarModel()
+    for circuit in range(64):
+        model.framer_update(circuit, STATUS_AIS)
+    assert model.read(REG_ALARM_DROPS) == (OKAY, 0)
+    assert model.read(circuit_address(0, 63, WORD_TX))[1] >> 16 == STATUS_AIS
+
+
+# Resets and core_ready
+
+def test_core_ready_after_initialization():
+    model = NightjarModel()
+    model.reset_core(initialize=False)
+    assert model.read(REG_STATUS) == (OKAY, 0) and not model.packet_ready
+    model.end_initialization()
+    assert model.read(REG_STATUS) == (OKAY, 1) and model.packet_ready
+
+
+def test_host_reset_during_initialization_waits_for_the_reload():
+    model = NightjarModel()
+    set_profile(model, 0, 2, 2)
+    model.reset_core(initialize=False)
+    model.begin_host_reset()
+    model.end_initialization()
+    assert not model.packet_ready
+    assert model.read(REG_STATUS) == (OKAY, 0)
+
+    # The slices start on the reset values, so a gap of 3 stays out of LOPS.
+    model.end_host_reset()
+    assert model.packet_ready and model.read(REG_STATUS) == (OKAY, 1)
+    enable(model, 4, expected=10)
+    send(model, 4, 10)
+    send(model, 4, 14)
+    assert not rx(model, 4).lops
+
+
+def test_host_reset_keeps_a_running_core():
+    model = NightjarModel()
+    set_profile(model, 0, 2, 2)
+    enable(model, 4, expected=10)
+    model.begin_host_reset()
+    assert model.packet_ready
+    assert model.read(REG_STATUS) == (OKAY, 0)
+
+    # Until the reload the core goes on with the profile it holds.
+    send(model, 4, 10)
+    send(model, 4, 14)
+    assert rx(model, 4).lops
+    model.end_host_reset()
+    assert model.read(REG_STATUS) == (OKAY, 1)
+    assert (model.profiles[0].entry, model.profiles[0].exit) == (8, 8)
+
+
 # Host register map
 
 def fingerprint(model):

@@ -1,0 +1,64 @@
+# Top testbench of release 1.1 on the patched tree, and its new checks on 1.0
+
+# This file is read ahead of flow/patch.mk, so names from there are used only
+# in recipes.
+ECO_TREE          := $(BUILD)/eco/src
+ECO_BENCH_LOGS    := $(BUILD)/eco/bench
+ECO_BENCH_LIST    := $(BUILD)/eco/bench.f
+ECO_FROZEN_LIST   := $(BUILD)/eco/frozen_bench.f
+ECO_CHECKS_ON_1_0 ?= tests/cases/eco_checks_on_1_0.tsv
+ECO_CHECK_CASES   ?= tests/cases/eco_check_cases.tsv
+ECO_CASE_LOGS     := $(BUILD)/eco/cases
+
+.PHONY: eco-bench eco-bench-frozen eco-bench-cases
+
+# A run is one word, its plusargs joined by '|'
+ECO_RUNS = $(shell $(PYTHON) -c 'import json, sys; \
+    print(" ".join(p.replace(" ", "|") for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN))
+
+eco_run_name = $(patsubst +test=%,%,$(firstword $(subst |, ,$(1))))
+
+# The patched tree, named from the checkout's root
+$(ECO_BENCH_LIST): $(ECO_TREE)/applied
+	sed '/./s|^|$(ECO_TREE)/|' $(ECO_TREE)/tb/bench.f > $@
+
+# The frozen RTL under the patched testbench
+$(ECO_FROZEN_LIST): $(ECO_TREE)/applied
+	sed 's|^tb/|$(ECO_TREE)/tb/|' $(ECO_TREE)/tb/bench.f > $@
+
+define eco-bench-run
+$(call simulate,nightjar_oam_tb,-f $(ECO_BENCH_LIST),$(ECO_BENCH_LOGS)/$(call eco_run_name,$(1)).log,$(SIM_THREAD_OPTIONS) $(subst |, ,$(1)))
+
+endef
+
+# Every run of the ECO's design file must print BENCH PASS.
+eco-bench: $(ECO_BENCH_LIST)
+	@test -n '$(strip $(ECO_RUNS))' || { echo '$(ECO_DESIGN) lists no bench runs'; exit 1; }
+	$(foreach run,$(ECO_RUNS),$(call eco-bench-run,$(run)))
+
+# Each listed run must fail on release 1.0 with its listed first failure.
+eco-bench-frozen: $(ECO_FROZEN_LIST)
+	$(call simulate-misses,nightjar_oam_tb,-f $(ECO_FROZEN_LIST),$(BUILD)/eco/frozen,$(SIM_THREAD_OPTIONS),$(ECO_CHECKS_ON_1_0))
+
+# Broken cases of the new checks
+# A row's first field is a run and its plusargs joined by '|'. Each row goes
+# to the misses macro alone, as a one-row list that names the run only, with
+# the row's plusargs as options, and logs in a folder of its own, because
+# rows may share a run.
+ECO_CASE_ROWS = $(shell awk -F'\t' '$$1 != "" && $$1 !~ /^\#/ {print $$1}' $(ECO_CHECK_CASES))
+
+eco_case_name = $(subst =,_,$(subst +,,$(subst |,_,$(1))))
+
+define eco-case-run
+@mkdir -p $(ECO_CASE_LOGS)
+@awk -F'\t' -v OFS='\t' -v row='$(1)' '$$1 == row {sub(/[|].*/, "", $$1); print}' $(ECO_CHECK_CASES) \
+    > $(ECO_CASE_LOGS)/$(call eco_case_name,$(1)).tsv
+$(call simulate-misses,nightjar_oam_tb,-f $(ECO_BENCH_LIST),$(ECO_CASE_LOGS)/$(call eco_case_name,$(1)),$(SIM_THREAD_OPTIONS) $(wordlist 2,$(words $(subst |, ,$(1))),$(subst |, ,$(1))),$(ECO_CASE_LOGS)/$(call eco_case_name,$(1)).tsv)
+
+endef
+
+# Each row must fail on the patched tree with its listed first failure.
+eco-bench-cases: $(ECO_BENCH_LIST)
+	@test -f $(ECO_CHECK_CASES) || { echo '$(ECO_CHECK_CASES) is missing'; exit 1; }
+	@test -n '$(strip $(ECO_CASE_ROWS))' || { echo '$(ECO_CHECK_CASES) lists no runs'; exit 1; }
+	$(foreach row,$(ECO_CASE_ROWS),$(call eco-case-run,$(row)))
