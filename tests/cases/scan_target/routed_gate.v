@@ -1,0 +1,17 @@
+// Routed netlist with a gate on the scan path
+module chain (clk, d, q, scan_en, scan_in, scan_out);
+  input clk;
+  input d;
+  output q;
+  input scan_en;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  wire n1;
+  wire n2;
+  wire n3;
+  SDFHx1_ASAP7_75t_R \first$_DFF_P_ (.CLK(clk), .D(d), .QN(n1), .SE(scan_en), .SI(scan_in[0]));
+  NAND2xp5_ASAP7_75t_R gate1 (.A(n1), .B(d), .Y(n2));
+  SDFHx2_ASAP7_75t_R \second$_DFFE_PP_ (.CLK(clk), .D(n1), .QN(n3), .SE(scan_en), .SI(n2));
+  INVx1_ASAP7_75t_R u_out (.A(n3), .Y(q));
+  BUFx2_ASAP7_75t_R output1 (.A(n3), .Y(scan_out[0]));
+endmodule
