@@ -597,16 +597,54 @@
    // Sustained workload
  
    task automatic run_workload();
-@@ -2712,6 +3107,8 @@ module nightjar_oam_tb;
+@@ -2711,7 +3106,46 @@ module nightjar_oam_tb;
+     final_checks();
    endtask
  
++  // One process a test
++  // The main process starts each test of a run in a process of its own, so
++  // that the simulator builds each test's code apart. Built as one routine,
++  // the seventeen tests did not compile within 15 minutes.
++  localparam string TESTS[17] = '{"sequence", "lops", "aging", "defects", "alarm", "host", "overflow", "reset_core", "reset_axi", "reset_alarm", "reset_all", "workload", "alarm_rx_burst", "reset_axi_late", "alarm_burst_bound", "reset_axi_reload", "reset_axi_init_end"};
++  string part_name;
++  event part_start;
++  event part_end;
++
++`define TEST_PROCESS(name) \
++  initial forever begin \
++    @(part_start); \
++    if (part_name == `"name`") begin \
++      void'($urandom(seed)); \
++      run_``name(); \
++      -> part_end; \
++    end \
++  end
++
++  `TEST_PROCESS(sequence)
++  `TEST_PROCESS(lops)
++  `TEST_PROCESS(aging)
++  `TEST_PROCESS(defects)
++  `TEST_PROCESS(alarm)
++  `TEST_PROCESS(host)
++  `TEST_PROCESS(overflow)
++  `TEST_PROCESS(reset_core)
++  `TEST_PROCESS(reset_axi)
++  `TEST_PROCESS(reset_alarm)
++  `TEST_PROCESS(reset_all)
++  `TEST_PROCESS(workload)
++  `TEST_PROCESS(alarm_rx_burst)
++  `TEST_PROCESS(reset_axi_late)
++  `TEST_PROCESS(alarm_burst_bound)
++  `TEST_PROCESS(reset_axi_reload)
++  `TEST_PROCESS(reset_axi_init_end)
++
    initial begin : main
 +    string parts[$];
 +    string part;
      model_init();
      rst_n = 0;
      axi_rst_n = 0;
-@@ -2723,23 +3120,54 @@ module nightjar_oam_tb;
+@@ -2723,23 +3157,41 @@ module nightjar_oam_tb;
      #2;
      void'($urandom(seed));
      $display("run %s seed %0d clk %0.3f ns alarm_clk phase %0.3f ns", test, seed, period_ns, alarm_phase_ns);
@@ -654,26 +692,13 @@
 +        core_fall_edge = cycle + 1;
 +        axi_fall_cycle = cycle;
 +      end
-+      case (parts[i])
-+        "sequence":       run_sequence();
-+        "lops":           run_lops();
-+        "aging":          run_aging();
-+        "defects":        run_defects();
-+        "alarm":          run_alarm();
-+        "host":           run_host();
-+        "overflow":       run_overflow();
-+        "reset_core":     run_reset_core();
-+        "reset_axi":      run_reset_axi();
-+        "reset_alarm":    run_reset_alarm();
-+        "reset_all":      run_reset_all();
-+        "workload":       run_workload();
-+        "alarm_rx_burst": run_alarm_rx_burst();
-+        "reset_axi_late": run_reset_axi_late();
-+        "alarm_burst_bound": run_alarm_burst_bound();
-+        "reset_axi_reload": run_reset_axi_reload();
-+        "reset_axi_init_end": run_reset_axi_init_end();
-+        default:          fail($sformatf("unknown run %s", parts[i]));
-+      endcase
++      if (!(parts[i] inside {TESTS})) begin
++        fail($sformatf("unknown run %s", parts[i]));
++      end else begin
++        part_name = parts[i];
++        -> part_start;
++        @(part_end);
++      end
 +    end
      finish_run();
    end
