@@ -16,6 +16,23 @@ nightjar_oam,setup_slack_ns,0.07142
 nightjar_oam,synth_cells,10081
 nightjar_oam,timed_endpoints,17354
 nightjar_oam,wire_length_um,224194
+nightjar_oam_eco,bench_cmd_latency_max_cycles,4
+nightjar_oam_eco,bench_egress_cycles_per_event,6
+nightjar_oam_eco,bench_ingress_cycles_per_event,6
+nightjar_oam_eco,bench_ready_wait_max_cycles,5
+nightjar_oam_eco,cell_area_um2,2351.23
+nightjar_oam_eco,core_area_um2,134019
+nightjar_oam_eco,die_area_um2,136161
+nightjar_oam_eco,excepted_endpoints,172
+nightjar_oam_eco,exceptions,12
+nightjar_oam_eco,hold_slack_ns,0.010634
+nightjar_oam_eco,max_delays_ns,1.111
+nightjar_oam_eco,period_ns,1.111
+nightjar_oam_eco,power_mw,538.285
+nightjar_oam_eco,setup_slack_ns,0.070589
+nightjar_oam_eco,synth_cells,10113
+nightjar_oam_eco,timed_endpoints,17382
+nightjar_oam_eco,wire_length_um,224418
 oam_slice,bench_cmd_latency_max_cycles,4
 oam_slice,bench_egress_cycles_per_event,6
 oam_slice,bench_ingress_cycles_per_event,6
