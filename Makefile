@@ -233,7 +233,8 @@ check-freeze:
 	$(PYTHON) scripts/check_freeze.py
 	$(PYTHON) scripts/check_freeze.py --folder tb --manifest runs/tb_freeze.tsv
 
-test: check-withdrawn check-freeze unit bench-misses eco-bench eco-bench-frozen eco-bench-cases check-xstate check-vt-cases \
+test: check-withdrawn check-freeze unit bench-misses eco-bench eco-bench-frozen eco-bench-cases eco-bench-mutants \
+      check-xstate check-vt-cases \
       check-ir-split-cases scan-trace-cases
 	$(PYTHON) -m pytest -p no:cacheprovider tests -q
 

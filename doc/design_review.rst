@@ -506,12 +506,17 @@ simulation checks in the ECO's whole run).
      - The bound of 16 ``clk`` edges on the first rise of the readies after
        ``axi_rst_n`` falls could not be derived.
      - moderate
-     - The specification gives the path: the level falls at edge 1,
-       reaches slice ``s`` at edge ``s + 3``, and the readies follow 6
-       edges later, so slice 7 can rise at edge 16 and no later.
-     - ``reset_axi_init_end`` (``axi_rst_n`` falling in each cycle from 24
-       before to 8 after the readies' first rise) meets the bound at exactly
-       16 edges in slice 7, with no margin. ``reset_axi_late`` fails on
+     - The specification gives the path register by register. The first
+       derivation took the level to fall at the first edge, and a probe of
+       the bench showed it falls only after the AXI side's force begins, so
+       the bound is edge 21 (slice 7). A mutant that let the level rise
+       before the reload survived the bench, so the specification also
+       gives the earliest rise of a slice that waited: edge 26 after the AXI
+       side leaves reset.
+     - ``reset_axi_init_end`` (``axi_rst_n`` falling in each cycle around the
+       readies' first rise, in both ``axi_clk`` phases and at several reset
+       lengths) reaches both bounds exactly, 21 and 26, and fails on that
+       mutant (``make eco-bench-mutants``). ``reset_axi_late`` fails on
        release 1.0.
    * - R11-7
      - After a host reset of minimum length, a slice could raise its

@@ -539,18 +539,26 @@ slices keep their packet-side readies and go on with the profiles that they
 hold until the reload replaces them with the reset values. A slice whose
 initialization is still going on when ``axi_rst_n`` falls waits for that
 reload instead, so that it starts on the loaded values. The level that it
-waits for falls at the first ``clk`` edge after ``axi_rst_n`` falls and
-reaches slice ``s`` at edge ``s + 3``. A slice that ended its
-initialization by then starts its frame and raises its readies 6 edges
-later, at edge 16 at the latest (slice 7). The testbench checks these
-bounds around a host interface reset:
+waits for falls at the ``clk`` edge after the AXI side's force begins (the
+second rising edge of ``axi_clk`` after ``axi_rst_n`` falls, the 3rd or 4th
+``clk`` edge), and reaches slice ``s`` through ``s + 2`` registers. A
+slice that ended its initialization before the level reached it starts
+its frame, and its readies are high by edge ``14 + s`` after the fall at
+the latest, edge 21 for slice 7. The AXI side leaves reset at the fourth
+rising edge of ``axi_clk`` after ``axi_rst_n`` rises. The reload then
+sends the 16 values in 16 cycles and the level rises two cycles later, so
+a slice that waited has its readies high from edge ``26 + s`` after the AXI
+side left reset, edge 26 for slice 0. The testbench checks these bounds
+around a host interface reset:
 
 ==================================================== ===============================
 What                                                 Bound
 ==================================================== ===============================
-packet-side readies rising for the first time after  only up to the 16th rising
+packet-side readies rising for the first time after  only up to the 21st rising
 a core reset, while ``axi_rst_n`` is low or its      edge of ``clk`` after
-reload is going on                                   ``axi_rst_n`` falls
+reload is going on                                   ``axi_rst_n`` falls, or from
+                                                     the 26th after the AXI side
+                                                     leaves reset
 ``STATUS.core_ready`` reading 1 after the            16 ``clk`` cycles, as after a
 packet-side readies first rise, where they rose      core reset
 after the reload

@@ -1,6 +1,6 @@
 --- a/tb/nightjar_oam_tb.sv
 +++ b/tb/nightjar_oam_tb.sv
-@@ -145,6 +145,12 @@ module nightjar_oam_tb;
+@@ -145,6 +145,16 @@ module nightjar_oam_tb;
      quiet_fail = $test$plusargs("quiet_fail");
      if (!$value$plusargs("trace_gc=%d", trace_gc))
        trace_gc = -1;
@@ -10,19 +10,43 @@
 +      $display("broken case: STATUS.core_ready bound after axi_rst_n rises cut to %0d clk cycles", host_reset_bound);
 +    if ($value$plusargs("break_ready_status_bound=%d", ready_status_bound))
 +      $display("broken case: STATUS.core_ready bound after the first ready cut to %0d clk cycles", ready_status_bound);
++    if ($value$plusargs("break_ready_fall_bound=%d", ready_fall_bound))
++      $display("broken case: first ready after axi_rst_n falls allowed up to edge %0d", ready_fall_bound);
++    if ($value$plusargs("break_ready_reload_bound=%d", ready_reload_bound))
++      $display("broken case: first ready after the AXI side leaves reset allowed from edge %0d", ready_reload_bound);
    end
  
    // Clocks and the bench copies of the reset synchronizers
-@@ -216,6 +222,8 @@ module nightjar_oam_tb;
+@@ -157,6 +167,7 @@ module nightjar_oam_tb;
+   bit axi_must_low;
+   bit axi_checks_on;
+   bit axi_phase;
++  longint axi_open_cycle = -1;
+ 
+   initial begin
+     clk = 0;
+@@ -184,7 +195,10 @@ module nightjar_oam_tb;
+         if (axi_must_low && !axi_low_prev) begin
+           model_host_reset(cycle);
+           irq_quiet_from = axi_cycle + 4;
++          axi_open_cycle = -1;
+         end
++        if (!axi_must_low && axi_low_prev)
++          axi_open_cycle = cycle;
+         axi_low_prev = axi_must_low;
+         axi_sync = {axi_sync[1:0], axi_rst_n};
+         axi_cycle++;
+@@ -216,6 +230,9 @@ module nightjar_oam_tb;
    longint core_fall_cycle;
    longint core_rise_cycle;
    longint axi_fall_cycle;
 +  longint axi_rise_cycle;
 +  longint ready_after_axi_max = -1;
++  longint ready_after_open_min = -1;
    int resets_active;
  
    function automatic void core_logic_reset();
-@@ -245,14 +253,56 @@ module nightjar_oam_tb;
+@@ -245,14 +262,69 @@ module nightjar_oam_tb;
      core_fall_edge = cycle + 1;
      ready_watch = 1;
      ready_first_t = -1;
@@ -34,17 +58,35 @@
 -  // The readies may still be high until the force reaches the slices.
 -  always @(posedge clk)
 +  // The readies may still be high until the force reaches the slices. Once
-+  // the core has been reset they may first rise inside a host interface reset
-+  // or its reload only up to the 16th clk edge after axi_rst_n falls, and
-+  // then STATUS.core_ready waits for the rise of axi_rst_n instead of the
-+  // ready. The bench cannot see the reload, so it judges the rise only while
-+  // axi_rst_n is low or its synchronizer copy still holds the AXI side; the
-+  // reload itself lasts longer than 16 edges, so a ready up to the 16th edge
-+  // always counts as an early one.
++  // the core has been reset, a slice's readies may first rise after the last
++  // fall of axi_rst_n only up to edge ready_fall_bound, or from edge
++  // ready_reload_bound after the AXI side leaves reset, once the reload has
++  // ended. Between the two the host interface reset is in progress. A first
++  // ready up to the early bound is one of a slice that had ended its
++  // initialization, and STATUS.core_ready then waits for the rise of
++  // axi_rst_n instead of the ready.
 +  bit [7:0] slice_ready_seen;
 +
 +  function automatic bit host_reset_open();
 +    return axi_rst_n !== 1'b1 || axi_must_low || (axi_resets > 0 && cycle - axi_fall_cycle <= READY_EDGE_LIMIT);
++  endfunction
++
++  function automatic void ready_first_check(int s);
++    longint after_fall;
++    longint after_open;
++    if (axi_resets == 0)
++      return;
++    after_fall = cycle - axi_fall_cycle;
++    after_open = axi_open_cycle < 0 ? -1 : cycle - axi_open_cycle;
++    if (after_fall <= READY_EDGE_LIMIT || after_open < READY_RELOAD_EDGES)
++      ready_after_axi_max = max2(ready_after_axi_max, after_fall);
++    if (after_fall > READY_EDGE_LIMIT && after_open >= 0)
++      ready_after_open_min = ready_after_open_min < 0 ? after_open : min2(ready_after_open_min, after_open);
++    if (after_fall > ready_fall_bound && after_open < ready_reload_bound)
++      fail($sformatf("packet-side ready first high at clk %0d, %0d clk edges after axi_rst_n fell, inside the host interface reset (%s; allowed up to edge %0d after the fall or from edge %0d after the AXI side left reset, slice %0d)",
++                     cycle, after_fall,
++                     after_open < 0 ? "the AXI side still held" : $sformatf("%0d clk edges after the AXI side left reset at clk %0d", after_open, axi_open_cycle),
++                     ready_fall_bound, ready_reload_bound, s));
 +  endfunction
 +
 +  always @(posedge clk) begin
@@ -54,12 +96,7 @@
 +      if (!slice_ready_seen[s] && cycle >= core_fall_edge + 12
 +          && (pkt_desc_ready[s] === 1'b1 || pkt_cwreq_ready[s] === 1'b1)) begin
 +        slice_ready_seen[s] = 1;
-+        if (host_reset_open()) begin
-+          ready_after_axi_max = max2(ready_after_axi_max, cycle - axi_fall_cycle);
-+          if (cycle - axi_fall_cycle > READY_EDGE_LIMIT)
-+            fail($sformatf("packet-side ready first high at clk %0d, %0d clk edges after axi_rst_n fell, inside the host interface reset (allowed up to edge %0d, slice %0d)",
-+                           cycle, cycle - axi_fall_cycle, READY_EDGE_LIMIT, s));
-+        end
++        ready_first_check(s);
 +      end
      if (ready_watch && ready_first_t < 0 && cycle >= core_fall_edge + 12
 -        && ((|pkt_desc_ready) === 1'b1 || (|pkt_cwreq_ready) === 1'b1))
@@ -82,10 +119,11 @@
  
    task automatic core_reset_rise();
      rst_n = 1;
-@@ -265,6 +315,10 @@ module nightjar_oam_tb;
+@@ -265,6 +337,11 @@ module nightjar_oam_tb;
      axi_rst_n = 0;
      axi_resets++;
      axi_fall_cycle = cycle;
++    axi_open_cycle = -1;
 +    if (ready_first_t >= 0) begin
 +      status_due = -1;
 +      status_after_host = 1;
@@ -93,7 +131,7 @@
    endtask
  
    task automatic alarm_reset_fall();
-@@ -321,6 +375,47 @@ module nightjar_oam_tb;
+@@ -321,6 +398,47 @@ module nightjar_oam_tb;
    int rready_delay_max;
    longint axi_ops;
  
@@ -141,7 +179,7 @@
    initial begin
      s_axi_awvalid = 0;
      s_axi_awaddr = 0;
-@@ -367,15 +462,23 @@ module nightjar_oam_tb;
+@@ -367,15 +485,23 @@ module nightjar_oam_tb;
      longint t_a;
      longint t_r;
      int delay;
@@ -166,7 +204,7 @@
      my_core_resets = core_resets;
      was_running = core_running;
      wait_start = axi_cycle;
-@@ -404,6 +507,9 @@ module nightjar_oam_tb;
+@@ -404,6 +530,9 @@ module nightjar_oam_tb;
            aw_ok = 1;
            t_a = cycle;
            accept_axi = axi_cycle;
@@ -176,7 +214,7 @@
            wr_outstanding = 1;
          end
          if (!w_ok && s_axi_wready === 1'b1)
-@@ -427,6 +533,7 @@ module nightjar_oam_tb;
+@@ -427,6 +556,7 @@ module nightjar_oam_tb;
            axi_abort(1, addr, wdata);
            return;
          end
@@ -184,7 +222,7 @@
          if (s_axi_bvalid === 1'b1 && s_axi_bready)
            break;
          if (delay > 0)
-@@ -441,6 +548,7 @@ module nightjar_oam_tb;
+@@ -441,6 +571,7 @@ module nightjar_oam_tb;
        end
        resp = s_axi_bresp;
        t_r = cycle;
@@ -192,7 +230,7 @@
        #(SKEW_NS);
        wr_outstanding = 0;
        s_axi_bready = 0;
-@@ -468,6 +576,9 @@ module nightjar_oam_tb;
+@@ -468,6 +599,9 @@ module nightjar_oam_tb;
        end
        t_a = cycle;
        accept_axi = axi_cycle;
@@ -202,7 +240,7 @@
        rd_outstanding = 1;
        #(SKEW_NS);
        s_axi_arvalid = 0;
-@@ -479,6 +590,7 @@ module nightjar_oam_tb;
+@@ -479,6 +613,7 @@ module nightjar_oam_tb;
            axi_abort(0, addr, 0);
            return;
          end
@@ -210,7 +248,7 @@
          if (s_axi_rvalid === 1'b1 && s_axi_rready)
            break;
          if (delay > 0)
-@@ -493,6 +605,7 @@ module nightjar_oam_tb;
+@@ -493,6 +628,7 @@ module nightjar_oam_tb;
        rdata = s_axi_rdata;
        resp = s_axi_rresp;
        t_r = cycle;
@@ -218,7 +256,7 @@
        #(SKEW_NS);
        rd_outstanding = 0;
        s_axi_rready = 0;
-@@ -657,6 +770,7 @@ module nightjar_oam_tb;
+@@ -657,6 +793,7 @@ module nightjar_oam_tb;
    int alarm_since;
    longint alarm_sent;
    longint scan_rounds;
@@ -226,7 +264,7 @@
  
    initial begin
      fr_alarm_valid = 0;
-@@ -666,6 +780,8 @@ module nightjar_oam_tb;
+@@ -666,6 +803,8 @@ module nightjar_oam_tb;
      fr_scan_next = 0;
      alarm_spacing = 4;
      alarm_since = 0;
@@ -235,7 +273,7 @@
    end
  
    always @(posedge alarm_clk) begin
-@@ -677,7 +793,7 @@ module nightjar_oam_tb;
+@@ -677,7 +816,7 @@ module nightjar_oam_tb;
      if (alarm_items.size() > 0 && (alarm_since >= alarm_spacing || alarm_items[0].burst)) begin
        item = alarm_items.pop_front();
        send = 1;
@@ -244,7 +282,7 @@
        if (fr_scan_next >= fr_scan_list.size()) begin
          fr_scan_next = 0;
          scan_rounds++;
-@@ -695,6 +811,8 @@ module nightjar_oam_tb;
+@@ -695,6 +834,8 @@ module nightjar_oam_tb;
        fr_sent(item.gc, item.status, cycle, item.burst);
        alarm_since = 0;
        alarm_sent++;
@@ -253,7 +291,7 @@
      end
    end
  
-@@ -916,6 +1034,8 @@ module nightjar_oam_tb;
+@@ -916,6 +1057,8 @@ module nightjar_oam_tb;
      loss_until = 64'h7FFF_FFFF_FFFF;
      ready_watch = 1;
      ready_first_t = -1;
@@ -262,7 +300,7 @@
      #(12.0);
      core_checks_on = 1;
      axi_checks_on = 1;
-@@ -996,6 +1116,17 @@ module nightjar_oam_tb;
+@@ -996,6 +1139,17 @@ module nightjar_oam_tb;
      if (w[1:0] != 0)
        fail($sformatf("IRQ_STATUS %08h after every event was popped and every summary word read", w));
      rd(A_ALARM_DROPS, w);
@@ -280,7 +318,7 @@
      foreach (aging_watch[i])
        age_overdue(aging_watch[i], cycle);
      ev_final();
-@@ -1008,6 +1139,15 @@ module nightjar_oam_tb;
+@@ -1008,6 +1162,17 @@ module nightjar_oam_tb;
        descs += desc_transfers[s];
      $display("checked: %0d descriptors, %0d commands, %0d scan commands, %0d control words, %0d host accesses, %0d events, %0d summary bits, %0d alarm updates, %0d clk cycles",
               descs, commands_checked, scan_commands_checked, words_checked, axi_ops, events_popped, summary_bits_seen, alarm_sent, cycle);
@@ -289,6 +327,8 @@
 +               slice_access_max, slice_access_worst, slice_accesses);
 +    if (ready_after_axi_max >= 0)
 +      $display("measured: ready_first_rise_after_axi_fall_max_edges %0d", ready_after_axi_max);
++    if (ready_after_open_min >= 0)
++      $display("measured: ready_first_rise_after_axi_open_min_edges %0d", ready_after_open_min);
 +    if (status_late_ready >= 0)
 +      $display("measured: status_zero_after_ready_max_cycles %0d", status_late_ready);
 +    if (status_late_host >= 0)
@@ -296,7 +336,7 @@
      if (failures == 0)
        $display("BENCH PASS");
      else
-@@ -2472,16 +2612,16 @@ module nightjar_oam_tb;
+@@ -2472,16 +2637,16 @@ module nightjar_oam_tb;
    endtask
  
    // A host interface reset that begins after a core reset ends, while the
@@ -309,19 +349,19 @@
 -  // phase of their 12 clk cycles.
 +  // core reloads the profiles, and outlasts the core's initialization. A
 +  // slice still initializing waits for the reload after the host interface
-+  // reset, so its readies may rise only up to the 16th clk edge after
-+  // axi_rst_n falls; the ready watch above checks that and the STATUS bound
-+  // that follows. The reset begins start_ns after the core reset ends in the
-+  // first of eight tries, and step_ns later in each further try. The STATUS
-+  // reads start later by one axi_clk cycle each time, so that over the tries
-+  // they meet the first ready at every phase of their 12 clk cycles.
++  // reset, and the ready watch above checks both bounds of its first ready
++  // and the STATUS bound that follows. The reset begins start_ns after the
++  // core reset ends in the first of eight tries, and step_ns later in each
++  // further try. The STATUS reads start later by one axi_clk cycle each time,
++  // so that over the tries they meet the first ready at every phase of their
++  // 12 clk cycles.
    task automatic host_reset_after_core(real start_ns, real step_ns);
      for (int k = 0; k < 8; k++) begin
 -      longint axi_rise;
        real delay_ns;
        delay_ns = start_ns + step_ns * k;
        #($urandom_range(1000) / 1000.0 * period_ns + 0.003);
-@@ -2494,10 +2634,9 @@ module nightjar_oam_tb;
+@@ -2494,10 +2659,9 @@ module nightjar_oam_tb;
        axi_reset_fall();
        #(700.0 + 41.0 * k);
        axi_rst_n = 1;
@@ -334,7 +374,30 @@
        clocks(12 + 2 * k);
        wait_core_ready();
      end
-@@ -2629,6 +2768,262 @@ module nightjar_oam_tb;
+@@ -2604,8 +2768,12 @@ module nightjar_oam_tb;
+     final_checks();
+   endtask
+ 
+-  // Host interface reset 20 to 300 ns after a core reset
++  // Host interface reset 20 to 286 ns after a core reset
+ 
++  // The last try falls about 11 clk cycles before the first readies would
++  // rise. The slices then end their initialization a few cycles before the
++  // profiles-loaded level falls and raise their readies inside the reset,
++  // while those of the earlier tries wait for the reload.
+   task automatic run_reset_axi_late();
+     int list[$];
+     int gc;
+@@ -2621,7 +2789,7 @@ module nightjar_oam_tb;
+     traffic(list, 10, 0);
+     wait_idle();
+ 
+-    host_reset_after_core(20.0, 40.0);
++    host_reset_after_core(20.0, 38.0);
+     foreach (list[i])
+       enable(list[i], 16'(7 * i), 0);
+     traffic(list, 6, 0);
+@@ -2629,6 +2797,278 @@ module nightjar_oam_tb;
      final_checks();
    endtask
  
@@ -552,52 +615,68 @@
 +  // Host interface reset around the end of the core's initialization
 +
 +  // After a core reset, axi_rst_n falls in each clk cycle from 24 before to 8
-+  // after the cycle in which the readies rose with no host interface reset.
-+  // The ready watch checks the 16 clk edges of the first bound in the Resets
-+  // table, and the STATUS reads the two bounds that follow it.
++  // after the cycle in which the readies rose with no host interface reset,
++  // so that slice 0 to 7 each end their initialization on both sides of the
++  // fall. Each cycle is tried three times, twice with the shortest reset and
++  // the core reset released in either axi_clk phase, and once with a reset
++  // up to 44 ns long. The ready watch checks both bounds of the first ready
++  // of every slice, and the STATUS reads the two bounds that follow them.
++  task automatic core_pulse_in_phase(bit phase);
++    @(posedge clk);
++    while (axi_phase != phase)
++      @(posedge clk);
++    #(0.1 * period_ns);
++    core_reset_fall();
++    #(12.9);
++    core_reset_rise();
++  endtask
++
 +  task automatic run_reset_axi_init_end();
 +    int list[$];
 +    int gc;
 +    longint ready_edge;
 +    longint target;
++    real length_ns;
 +    power_up();
 +    fr_scan_on = 1;
 +    for (int s = 0; s < SLICES; s++) begin
 +      gc = s * CIRCUITS + 70;
 +      list.push_back(gc);
 +    end
-+    pulse(0, 12.9);
++    core_pulse_in_phase(0);
 +    while (ready_first_t < 0)
 +      @(posedge clk);
 +    ready_edge = ready_first_t - core_rise_cycle;
 +    $display("packet-side ready first high %0d clk cycles after rst_n rose", ready_edge);
 +    wait_core_ready();
-+    for (int offset = -24; offset <= 8; offset++) begin
-+      pulse(0, 12.9);
-+      target = core_rise_cycle + ready_edge + offset;
-+      while (cycle < target)
-+        @(posedge clk);
-+      #($urandom_range(1000) / 1000.0 * period_ns + 0.003);
-+      axi_reset_fall();
-+      #(8.9);
-+      axi_rst_n = 1;
-+      $display("axi_rst_n low from clk %0d to clk %0d, packet-side ready first high at clk %0d (%0d edges after the fall)",
-+               axi_fall_cycle, cycle, ready_first_t, ready_first_t < 0 ? -1 : ready_first_t - axi_fall_cycle);
-+      wait_core_ready();
-+      foreach (list[i]) begin
-+        enable(list[i], 16'(100 * i), 0);
-+        send_next(list[i], 1);
-+        cw_req(list[i], 1);
++    for (int offset = -24; offset <= 8; offset++)
++      for (int k = 0; k < 3; k++) begin
++        core_pulse_in_phase(k == 2 ? (offset + 24) % 4 >= 2 : k == 1);
++        length_ns = k == 2 ? 8.9 + period_ns * (offset + 24) : 8.9;
++        target = core_rise_cycle + ready_edge + offset;
++        while (cycle < target)
++          @(posedge clk);
++        #($urandom_range(1000) / 1000.0 * period_ns + 0.003);
++        axi_reset_fall();
++        #(length_ns);
++        axi_rst_n = 1;
++        $display("axi_rst_n low from clk %0d to clk %0d, packet-side ready first high at clk %0d (%0d edges after the fall)",
++                 axi_fall_cycle, cycle, ready_first_t, ready_first_t < 0 ? -1 : ready_first_t - axi_fall_cycle);
++        wait_core_ready();
++        foreach (list[i]) begin
++          enable(list[i], 16'(100 * i), 0);
++          send_next(list[i], 1);
++          cw_req(list[i], 1);
++        end
++        wait_idle();
 +      end
-+      wait_idle();
-+    end
 +    final_checks();
 +  endtask
 +
    // Sustained workload
  
    task automatic run_workload();
-@@ -2711,7 +3106,46 @@ module nightjar_oam_tb;
+@@ -2711,7 +3151,46 @@ module nightjar_oam_tb;
      final_checks();
    endtask
  
@@ -644,7 +723,7 @@
      model_init();
      rst_n = 0;
      axi_rst_n = 0;
-@@ -2723,23 +3157,41 @@ module nightjar_oam_tb;
+@@ -2723,23 +3202,41 @@ module nightjar_oam_tb;
      #2;
      void'($urandom(seed));
      $display("run %s seed %0d clk %0.3f ns alarm_clk phase %0.3f ns", test, seed, period_ns, alarm_phase_ns);
@@ -705,7 +784,7 @@
  
 --- a/tb/oam_tb_pkg.sv
 +++ b/tb/oam_tb_pkg.sv
-@@ -187,6 +187,18 @@ package oam_tb_pkg;
+@@ -187,6 +187,28 @@ package oam_tb_pkg;
    bit ready_watch;
    longint ready_first_t;
  
@@ -713,7 +792,6 @@
 +  // a host interface reset of an initialized core the bound counts from the
 +  // rise of axi_rst_n, otherwise from the first ready.
 +  localparam int HOST_RESET_READY = 64;
-+  localparam int READY_EDGE_LIMIT = 16;
 +  int host_reset_bound = HOST_RESET_READY;
 +  int ready_status_bound = READ_MARGIN;
 +  longint status_due = -1;
@@ -721,10 +799,21 @@
 +  longint status_late_ready = -1;
 +  longint status_late_host = -1;
 +
++  // First rise of a slice's readies around a host interface reset, in clk
++  // edges as the bench samples them. A slice that ended its initialization
++  // before the profiles-loaded level fell rises by edge 21 after axi_rst_n
++  // falls. One that waited for the reload rises at edge 26 or later after the
++  // AXI side leaves reset, the edge at which the bench's synchronizer copy
++  // stops holding it.
++  localparam int READY_EDGE_LIMIT = 21;
++  localparam int READY_RELOAD_EDGES = 26;
++  int ready_fall_bound = READY_EDGE_LIMIT;
++  int ready_reload_bound = READY_RELOAD_EDGES;
++
    // workload figures
    int cmd_latency_max;
    int desc_wait_max;
-@@ -1416,9 +1428,14 @@ package oam_tb_pkg;
+@@ -1416,9 +1438,14 @@ package oam_tb_pkg;
              fail($sformatf("IRQ_STATUS.alarm_drop read %0d, expected %0d", got[2], alarm_drop_sticky));
          end
          'h04: begin

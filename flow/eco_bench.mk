@@ -10,7 +10,7 @@ ECO_CHECKS_ON_1_0 ?= tests/cases/eco_checks_on_1_0.tsv
 ECO_CHECK_CASES   ?= tests/cases/eco_check_cases.tsv
 ECO_CASE_LOGS     := $(BUILD)/eco/cases
 
-.PHONY: eco-bench eco-bench-frozen eco-bench-cases
+.PHONY: eco-bench eco-bench-frozen eco-bench-cases eco-bench-mutants
 
 # A run is one word, its plusargs joined by '|'
 ECO_RUNS = $(shell $(PYTHON) -c 'import json, sys; \
@@ -62,3 +62,40 @@ eco-bench-cases: $(ECO_BENCH_LIST)
 	@test -f $(ECO_CHECK_CASES) || { echo '$(ECO_CHECK_CASES) is missing'; exit 1; }
 	@test -n '$(strip $(ECO_CASE_ROWS))' || { echo '$(ECO_CHECK_CASES) lists no runs'; exit 1; }
 	$(foreach row,$(ECO_CASE_ROWS),$(call eco-case-run,$(row)))
+
+# Mutants of the patched RTL that the bench must catch
+# A row's first field is a run and a mutant joined by '|'. The mutant is the
+# sed script of that name in tests/cases/eco_mutants/, applied to every RTL
+# file of a copy of the patched tree, and it must change exactly one line, so
+# that a script that no longer matches fails the row instead of running the
+# unchanged design.
+ECO_MUTANTS     ?= tests/cases/eco_mutants/mutants.tsv
+ECO_MUTANT_SEDS := tests/cases/eco_mutants
+ECO_MUTANT_LOGS := $(BUILD)/eco/mutants
+
+ECO_MUTANT_ROWS = $(shell awk -F'\t' '$$1 != "" && $$1 !~ /^\#/ {print $$1}' $(ECO_MUTANTS))
+
+eco_mutant_name = $(word 2,$(subst |, ,$(1)))
+eco_mutant_dir  = $(ECO_MUTANT_LOGS)/$(subst |,_,$(1))
+
+define eco-mutant-run
+@test -f $(ECO_MUTANT_SEDS)/$(call eco_mutant_name,$(1)).sed || { echo 'row $(1) names no sed script'; exit 1; }
+@rm -rf $(call eco_mutant_dir,$(1)) && mkdir -p $(call eco_mutant_dir,$(1))
+@cp -r $(ECO_TREE)/rtl $(ECO_TREE)/tb $(call eco_mutant_dir,$(1))/
+@find $(call eco_mutant_dir,$(1))/rtl -name '*.sv' -exec sed -i -f $(ECO_MUTANT_SEDS)/$(call eco_mutant_name,$(1)).sed {} +
+@diff -r $(ECO_TREE)/rtl $(call eco_mutant_dir,$(1))/rtl > $(call eco_mutant_dir,$(1))/mutant.diff || true
+@test "$$(grep -c '^>' $(call eco_mutant_dir,$(1))/mutant.diff)" = 1 -a "$$(grep -c '^<' $(call eco_mutant_dir,$(1))/mutant.diff)" = 1 \
+    || { echo '$(call eco_mutant_name,$(1)).sed must change exactly one line of the patched RTL:'; cat $(call eco_mutant_dir,$(1))/mutant.diff; exit 1; }
+@cat $(call eco_mutant_dir,$(1))/mutant.diff
+@sed '/./s|^|$(call eco_mutant_dir,$(1))/|' $(call eco_mutant_dir,$(1))/tb/bench.f > $(call eco_mutant_dir,$(1))/bench.f
+@awk -F'\t' -v OFS='\t' -v row='$(1)' '$$1 == row {sub(/[|].*/, "", $$1); print}' $(ECO_MUTANTS) \
+    > $(call eco_mutant_dir,$(1))/row.tsv
+$(call simulate-misses,nightjar_oam_tb,-f $(call eco_mutant_dir,$(1))/bench.f,$(call eco_mutant_dir,$(1)),$(SIM_THREAD_OPTIONS),$(call eco_mutant_dir,$(1))/row.tsv)
+
+endef
+
+# Each row must fail on its mutant with its listed first failure.
+eco-bench-mutants: $(ECO_TREE)/applied
+	@test -f $(ECO_MUTANTS) || { echo '$(ECO_MUTANTS) is missing'; exit 1; }
+	@test -n '$(strip $(ECO_MUTANT_ROWS))' || { echo '$(ECO_MUTANTS) lists no mutants'; exit 1; }
+	$(foreach row,$(ECO_MUTANT_ROWS),$(call eco-mutant-run,$(row)))
