@@ -100,48 +100,11 @@ def register_key(name):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name.lstrip("\\"))
 
 
-def chains_of(routed, scan_in_prefix="scan_in[", scan_out_prefix="scan_out["):
-    """Predecessor of every scan flop, and the last flop of each chain."""
-
-    def trace(net, start):
-        seen = 0
-        while True:
-            seen += 1
-            if seen > 1000:
-                raise SystemExit(f"scan_target: the scan path into {start} does not end")
-            if net.startswith(scan_in_prefix):
-                return ("port", net)
-            if net not in routed.drivers:
-                raise SystemExit(f"scan_target: net {net} on the scan path into {start} has no driver")
-            name, pin = routed.drivers[net]
-            if name == "assign":
-                net = pin
-                continue
-            cell, pins = routed.instances[name]
-            if FLOP.match(cell) and pin == "QN":
-                return ("flop", name)
-            if BUFFER.match(cell):
-                net = pins["A"]
-                continue
-            raise SystemExit(f"scan_target: {name} ({cell}) lies on the scan path into {start}")
-
-    before = {}
-    for name, (cell, pins) in routed.instances.items():
-        if FLOP.match(cell) and cell.startswith("SDF"):
-            if "SI" not in pins:
-                raise SystemExit(f"scan_target: scan flop {name} has no SI connection")
-            before[name] = trace(pins["SI"], name)
-    last = {}
-    for net in list(routed.drivers) + [port for port in routed.assigns]:
-        if net.startswith(scan_out_prefix) and net not in last:
-            kind, source = trace_out(routed, net)
-            last[net] = (kind, source)
-    return before, last
-
-
-def trace_out(routed, port):
-    net = port
+def source_of(routed, net, scan_in_prefix="scan_in["):
+    """What drives a net through buffers: ("port", name), ("flop", name) or ("other", name)."""
     for _ in range(1000):
+        if net.startswith(scan_in_prefix):
+            return ("port", net)
         if net not in routed.drivers:
             return ("other", None)
         name, pin = routed.drivers[net]
@@ -155,7 +118,30 @@ def trace_out(routed, port):
             net = pins["A"]
             continue
         return ("other", name)
-    raise SystemExit(f"scan_target: the path to {port} does not end")
+    return ("loop", net)
+
+
+def chains_of(routed, scan_out_prefix="scan_out["):
+    """Predecessor of every scan flop, and the source of each scan output."""
+    before = {}
+    for name, (cell, pins) in routed.instances.items():
+        if FLOP.match(cell) and cell.startswith("SDF"):
+            if "SI" not in pins:
+                raise SystemExit(f"scan_target: scan flop {name} has no SI connection")
+            kind, source = source_of(routed, pins["SI"])
+            if kind == "other" and source is None:
+                raise SystemExit(f"scan_target: the scan path into {name} has a net without a driver")
+            if kind == "other":
+                cell_name = routed.instances[source][0]
+                raise SystemExit(f"scan_target: {source} ({cell_name}) lies on the scan path into {name}")
+            if kind == "loop":
+                raise SystemExit(f"scan_target: the scan path into {name} does not end")
+            before[name] = (kind, source)
+    last = {}
+    for net in list(routed.drivers) + list(routed.assigns):
+        if net.startswith(scan_out_prefix) and net not in last:
+            last[net] = source_of(routed, net)
+    return before, last
 
 
 def main():
