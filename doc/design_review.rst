@@ -462,7 +462,7 @@ simulation checks in the ECO's whole run).
        ``clk`` or 62 ``axi_clk`` cycles.
      - ``alarm_burst_bound`` (3,000 updates at one per ``alarm_clk`` cycle
        to slice 5 with host reads and writes of slices 5, 0, 2, 4 and 6;
-       longest slice access 55 ``axi_clk`` cycles) and ``alarm_rx_burst``
+       longest slice access 56 ``axi_clk`` cycles) and ``alarm_rx_burst``
        (48). Both fail on release 1.0.
    * - R11-2
      - That no update is dropped at the framer's rate rested on a figure

@@ -463,6 +463,38 @@ register shares with the reference register. ``make check-views`` holds
 every port of every file to no more slack than the block's own constraints
 give it.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of the top on release 1.0's final layout
+(run record "Functional ECO of release 1.1"). It changes two behaviours,
+both given in the interface specification:
+
+* A host access to a slice is answered within 80 ``axi_clk`` cycles at any
+  framer rate. Once such an access has waited 64 ``clk`` cycles, the alarm
+  crossing passes no update until it is answered, and updates that a framer
+  sends above its rate meanwhile are dropped and counted in
+  ``ALARM_DROPS``. Within the framer's rate nothing changes.
+* A host interface reset that falls while the core is initializing holds
+  the packet-side readies low until the profiles have been loaded again
+  after it. Readies of a running core are not affected.
+
+No port, pin, pin layer or outline of either level changes: the sign-off
+command's frozen check holds the ECO's top to release 1.0's ports, pin
+shapes, pin order and outline, and to the place of every released cell.
+The slice is not changed at all. Chip integration takes again the top's
+views that ``make views`` writes for the ECO under ``eco/views/nightjar_oam``
+in the build folder: the GDS, the Liberty views, the netlists, the SPEF and
+the SDC files. The top's LEF abstract is the same as release 1.0's, and so
+are the slice's views in the same folder (compared file by file with
+release 1.0's views). The ECO's SPEF is extracted as
+sign-off extracts it, while release 1.0's came from the router's
+extraction, which reads the clock trunks 7 to 12% lighter. The window
+between ``clk`` and ``axi_clk`` is unchanged: ``make clock-window`` on the
+ECO's top and its sign-off run gave ``axi_clk`` at most 19.1 ps early and
+22.7 ps late at the fast corner (97.8 and 32.9 ps at the slow), as for
+release 1.0.
+
 Estimates
 ---------
 
