@@ -22,6 +22,9 @@ define equivalence-top
 	    tail -20 run.log; exit $$status
 endef
 
+# Files of the top's equivalence job
+EQUIV_TOP_FILES = tools/eqcheck/nightjar_oam.yml tools/eqcheck/drop_ports.py tools/patch.mk
+
 # Extraction of the ECO by OpenROAD's extractor, whose coupling to the layers
 # above and below agrees with sign-off's where the router's does not
 export ECO_EXTRACTION_TCL := $(abspath tools/extraction.tcl)
