@@ -83,11 +83,10 @@ patch-top: $(ECO_TOP_PATCH)/6_final.gds
 	@cat $(ECO_TOP_LAYOUT)/reports/asap7/nightjar_oam/patch/6_patch.rpt
 
 # Equivalence of the ECO's final netlist with the patched RTL
-ECO_EQUIV_DIR := $(BUILD)/eco/eqcheck/nightjar_oam
+ECO_EQUIV_DIR := $(BUILD)/eco/equivalence/nightjar_oam
 
 $(ECO_EQUIV_DIR).key: FORCE $(ECO_TOP_FINAL)/6_final.gds
-	$(call write-key,$(ECO_TOP_FINAL)/6_final.v $(ECO_TOP_SOURCES) tools/eqcheck/nightjar_oam.yml tools/eqcheck/drop_ports.py \
-	    tools/patch.mk,$(TOOL_VERSIONS))
+	$(call write-key,$(ECO_TOP_FINAL)/6_final.v $(ECO_TOP_SOURCES) $(EQUIV_TOP_FILES),$(TOOL_VERSIONS))
 
 $(ECO_EQUIV_DIR).pass: $(ECO_EQUIV_DIR).key
 	$(call equivalence-top,$(ECO_TOP_SOURCES),$(ECO_TOP_FINAL)/6_final.v,$(ECO_TOP_SYNTH)/stages,$(ECO_EQUIV_DIR))
