@@ -7,7 +7,7 @@ ECO_SRC     := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN  := eco/design.json
 
-.PHONY: eco-tree synth-eco-top patch-top equiv-eco-top picture-eco
+.PHONY: eco-tree synth-eco-top patch-top equiv-eco-top picture-eco picture-eco-final
 
 $(ECO_SRC)/tree.key: FORCE
 	$(call write-key,$(ECO_PATCHES) $(shell find rtl tb -type f),)
@@ -160,3 +160,9 @@ picture-eco: $(ECO_TOP_PATCH)/6_final.gds
 	    PICTURE_CELLS=$(ECO_TOP_LAYOUT)/reports/asap7/nightjar_oam/patch/6_patch_cells.txt \
 	    $(PICTURE_TOOL) -gui -no_splash flow/patch/picture.tcl
 	test -f $(ECO_PICTURE)
+
+# The whole routed top of the ECO, for the README
+picture-eco-final: $(ECO_TOP_PATCH)/6_final.gds
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_TOP_PATCH)/6_final.def \
+	    PICTURE=runs/nightjar_oam_eco_final.png PICTURE_WIDTH=1600 LEFS='$(abspath $(SLICE_ABSTRACT))/oam_slice.lef' \
+	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
