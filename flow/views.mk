@@ -21,6 +21,16 @@ view_libs = $(call view_kit_libs,$(call view_kit_corner,$(2))) \
 
 view_final = $(if $(filter oam_slice,$(1)),$(SLICE_FINAL),$(TOP_FINAL))
 
+# Constraints and parasitics of each level's views, and the driver that the
+# slice's integration SDC states for its inputs. A release sets its own.
+VIEW_SLICE_ABSTRACT ?= $(SLICE_ABSTRACT)
+VIEW_TOP_SDC      ?= constraints/nightjar_oam.sdc
+VIEW_SLICE_SPEF   ?= $(SLICE_FINAL)/6_final.spef
+VIEW_SLICE_DRIVER ?=
+VIEW_LATENCY_BOUNDS ?=
+view_sdc  = $(if $(filter oam_slice,$(1)),constraints/oam_slice.sdc,$(VIEW_TOP_SDC))
+view_spef = $(if $(filter oam_slice,$(1)),$(VIEW_SLICE_SPEF),$(TOP_FINAL)/6_final.spef)
+
 .PHONY: views check-views check-views-cases check-withdrawn-views
 
 # A missing final result is made by the level's ECO, as for the slice's
@@ -46,14 +56,14 @@ $(VIEWS)/%/.gds.done:
 $(VIEWS)/%/.spef.done:
 	@mkdir -p $(@D)
 	@echo 'parasitics of $* for the $(VIEW_CORNERS) corners'
-	@$(foreach corner,$(VIEW_CORNERS),cp $(call view_final,$*)/6_final.spef $(@D)/$*_$(corner).spef;)
+	@$(foreach corner,$(VIEW_CORNERS),cp $(call view_spef,$*) $(@D)/$*_$(corner).spef;)
 	@touch $@
 
 # The slice's abstract and views are the ones the top was built with.
-$(VIEWS)/oam_slice/.abstract.done: $(SLICE_ABSTRACT)/oam_slice.lef
+$(VIEWS)/oam_slice/.abstract.done: $(VIEW_SLICE_ABSTRACT)/oam_slice.lef
 	@mkdir -p $(@D)
-	cp $(SLICE_ABSTRACT)/oam_slice.lef $(@D)/oam_slice.lef
-	@$(foreach corner,$(VIEW_CORNERS),cp $(SLICE_ABSTRACT)/oam_slice_$(corner).lib $(@D)/oam_slice_$(corner).lib;)
+	cp $(VIEW_SLICE_ABSTRACT)/oam_slice.lef $(@D)/oam_slice.lef
+	@$(foreach corner,$(VIEW_CORNERS),cp $(VIEW_SLICE_ABSTRACT)/oam_slice_$(corner).lib $(@D)/oam_slice_$(corner).lib;)
 	@touch $@
 
 # Netlists, and the top's abstract
@@ -66,28 +76,50 @@ $(VIEWS)/%/.physical.done: flow/views/physical.tcl
 	@grep -h '^physical:' $(@D)/logs/physical.log
 	@touch $@
 
-# The top's timing views, a session a corner, from the SDC without its driving
-# cell and in the flow's mode, as the slice's are made
-$(VIEWS)/nightjar_oam/.liberty.done: $(TOP_FINAL)/6_final.odb flow/views/timing_model.tcl constraints/nightjar_oam.sdc \
-                                    $(VIEWS)/oam_slice/.abstract.done | $(PLATFORM)
+# One timing view, a session a corner, from the SDC without its driving cell
+# and in the flow's mode: $(1) level, $(2) corner, $(3) database, $(4)
+# parasitics, $(5) SDC, $(6) the view, $(7) its logs' folder. With
+# VIEW_INPUT_TABLES set, the setup and hold tables of the inputs are then
+# timed again on the layout at their own slews (flow/views/input_tables.tcl).
+define timing-view
+	env VIEW_LIBS='$(call view_libs,$(1),$(2))' VIEW_ODB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) \
+	    VIEW_MODEL=$(if $(VIEW_INPUT_TABLES),$(7)/$(notdir $(6)).written,$(6)) $(PNR_RUN) flow/views/timing_model.tcl \
+	    > $(7)/liberty_$(2).log 2>&1 || { tail -20 $(7)/liberty_$(2).log; exit 1; }
+	$(if $(VIEW_INPUT_TABLES), \
+	    $(PYTHON) scripts/view_inputs.py points --view $(7)/$(notdir $(6)).written --output $(7)/inputs_$(2).points \
+	        > $(7)/inputs_$(2).log && \
+	    env VIEW_LIBS='$(call view_libs,$(1),$(2))' VIEW_ODB=$(3) VIEW_SPEF=$(4) VIEW_SDC=$(5) \
+	        VIEW_POINTS=$(7)/inputs_$(2).points VIEW_FIGURES=$(7)/inputs_$(2).figures \
+	        $(PNR_RUN) flow/views/input_tables.tcl >> $(7)/inputs_$(2).log 2>&1 && \
+	    $(PYTHON) scripts/view_inputs.py fill --view $(7)/$(notdir $(6)).written --figures $(7)/inputs_$(2).figures \
+	        --output $(6) >> $(7)/inputs_$(2).log || { tail -20 $(7)/inputs_$(2).log; exit 1; })
+endef
+VIEW_INPUT_TABLES ?=
+
+define newline
+
+
+endef
+
+# The top's timing views
+$(VIEWS)/nightjar_oam/.liberty.done: $(TOP_FINAL)/6_final.odb flow/views/timing_model.tcl flow/views/input_tables.tcl \
+                                    scripts/view_inputs.py $(VIEW_TOP_SDC) $(VIEWS)/oam_slice/.abstract.done | $(PLATFORM)
 	@mkdir -p $(@D)/logs
 	@echo 'timing views of nightjar_oam at the $(VIEW_CORNERS) corners'
-	@$(foreach corner,$(VIEW_CORNERS), \
-	    env VIEW_LIBS='$(call view_libs,nightjar_oam,$(corner))' VIEW_ODB=$(TOP_FINAL)/6_final.odb \
-	        VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_SDC=constraints/nightjar_oam.sdc \
-	        VIEW_MODEL=$(@D)/nightjar_oam_$(corner).lib $(PNR_RUN) flow/views/timing_model.tcl \
-	        > $(@D)/logs/liberty_$(corner).log 2>&1 || { tail -20 $(@D)/logs/liberty_$(corner).log; exit 1; };)
+	$(foreach corner,$(VIEW_CORNERS),$(call timing-view,nightjar_oam,$(corner),$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/6_final.spef,$(VIEW_TOP_SDC),$(@D)/nightjar_oam_$(corner).lib,$(@D)/logs)$(newline))
 	@grep -h '^timing_model:' $(@D)/logs/liberty_*.log
+	@$(if $(VIEW_INPUT_TABLES),grep -h '^view_inputs: .* filled' $(@D)/logs/inputs_*.log)
 	@touch $@
 
 # Integration SDC of each mode and corner (see flow/views/block_sdc.tcl)
-$(VIEWS)/%/.sdc.done: flow/views/block_sdc.tcl constraints/%.sdc $(SDC_HELPER) $(VIEWS)/oam_slice/.abstract.done | $(PLATFORM)
+$(VIEWS)/%/.sdc.done: flow/views/block_sdc.tcl constraints/oam_slice.sdc $(VIEW_TOP_SDC) $(SDC_HELPER) $(VIEWS)/oam_slice/.abstract.done | $(PLATFORM)
 	@mkdir -p $(@D)/sdc $(@D)/logs
 	@echo 'integration SDC of $* for the $(VIEW_MODES) modes at the $(VIEW_CORNERS) corners'
 	@$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES), \
 	    env VIEW_LEVEL=$* VIEW_CORNER=$(corner) VIEW_MODE=$(mode) VIEW_LIBS='$(call view_libs,$*,$(corner))' \
-	        VIEW_ODB=$(call view_final,$*)/6_final.odb VIEW_SPEF=$(call view_final,$*)/6_final.spef \
-	        VIEW_SDC=constraints/$*.sdc VIEW_OUT=$(@D)/sdc/$*_$(mode)_$(corner).sdc \
+	        VIEW_ODB=$(call view_final,$*)/6_final.odb VIEW_SPEF=$(call view_spef,$*) \
+	        VIEW_SDC=$(call view_sdc,$*) VIEW_OUT=$(@D)/sdc/$*_$(mode)_$(corner).sdc \
+	        VIEW_DRIVER=$(if $(filter oam_slice,$*),$(VIEW_SLICE_DRIVER)) VIEW_LATENCY_BOUNDS=$(VIEW_LATENCY_BOUNDS) \
 	        VIEW_SLACK=$(@D)/logs/port_slack_$(mode)_$(corner).tsv \
 	        $(PNR_RUN) flow/views/block_sdc.tcl > $(@D)/logs/sdc_$(mode)_$(corner).log 2>&1 \
 	        || { tail -20 $(@D)/logs/sdc_$(mode)_$(corner).log; exit 1; };))

@@ -223,6 +223,7 @@ if { [setting CHECK_SDC] ne "" } {
 # Port slack against the block's own constraints
 # The integration SDC may time an output worse than the block's own, by the
 # clock path that the block shares with its reference register, never better.
+# No port may miss under the driver and load that the integration SDC states.
 if { [setting CHECK_SLACK] ne "" && [setting CHECK_SDC] ne "" } {
   set_propagated_clock [all_clocks]
   set worse 0.0
@@ -254,6 +255,9 @@ if { [setting CHECK_SLACK] ne "" && [setting CHECK_SDC] ne "" } {
       if { [dict get $least $side] eq "" || $here < [dict get $least $side] } {
         dict set least $side $here
         dict set least_port $side [format "%s, %.2f ps under the block's own" $name $block]
+      }
+      if { $here < 0 } {
+        fault [format "%s %s slack %.2f ps under the driver and load that the views state" $name $side $here]
       }
       if { $here > $block + 0.5 } {
         fault [format "%s %s slack %.2f ps here, %.2f ps under the block's own SDC" $name $side $here $block]
