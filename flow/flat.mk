@@ -4,6 +4,7 @@ FLAT_DIR        := $(BUILD)/flat
 FLAT_TOP_OUT    ?= $(BUILD)/signoff/nightjar_oam
 FLAT_SLICE_OUT  ?= $(BUILD)/signoff/oam_slice
 FLAT_CORNERS    ?= SS FF
+FLAT_TOP_SDC    ?= constraints/nightjar_oam.sdc
 
 # The kit's libraries of one corner, every threshold voltage, and the memory
 flat_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -20,7 +21,7 @@ flat-timing: | $(PLATFORM)
 	    env FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
 	        TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v \
 	        TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$$corner.spef SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
-	        FLAT_SDC=constraints/nightjar_oam.sdc TOP_PORT_SDC=$(FLAT_TOP_OUT)/timing/func/$$corner/effective.sdc \
+	        FLAT_SDC=$(FLAT_TOP_SDC) TOP_PORT_SDC=$(FLAT_TOP_OUT)/timing/func/$$corner/effective.sdc \
 	        FLAT_REPORT=$(FLAT_DIR)/$$corner.rpt \
 	        $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.log 2>&1 \
 	        || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \

@@ -1,4 +1,4 @@
-include = ["signoff/nightjar_oam.limits.toml", "signoff/nightjar_oam.common.toml"]
+include = ["signoff/nightjar_oam.limits.toml", "signoff/nightjar_oam.common.toml", "signoff/nightjar_oam.release_1_0.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Release 1.1: the functional ECO of the top on release 1.0's final layout
-include = ["signoff/nightjar_oam.limits.toml", "signoff/nightjar_oam.common.toml"]
+include = ["signoff/nightjar_oam.limits.toml", "signoff/nightjar_oam.common.toml", "signoff/nightjar_oam.release_1_0.toml"]
 design = "eco/design.json"
 
 [files]
