@@ -122,10 +122,12 @@ and ``scripts/scan_target.py`` gives the new netlist the released scan
 chains: each register keeps its scan flop and its place in its chain, and
 the seven new registers join the end of chain 32 (1,413 to 1,420 flops).
 The router's netlist update then brings the netlist into release 1.0's
-final database with every released cell locked::
-
-   [INFO ECO-0020] Of 16162 inputs of registers, blocks and output ports 31 get another signal. 23 gates of the new netlist come, 0 signals are mended by a few gates, 56 inputs of gates move. The solver proved 315 nets equal and gave up on 0.
-   [INFO ECO-0023] Of 18133 cells 3 go and 41 come; 1 pins of cells that stay change nets; 58 nets have other pins.
+final database with every released cell locked. Of the 16,162 inputs of
+registers, blocks and output ports, 31 take another signal; 23 gates of
+the new netlist come in and 56 gate inputs move, and its equivalence
+solver matched 315 nets and left none undecided. Of the 18,133 cells, 3 go
+and 41 come, one pin of a kept cell changes net, and 58 nets get other
+pins. The router's own log lines are kept with the tool notes.
 
 The 41 new cells lie at the east edge of the west column, next to the host
 bridge and the crossing (picture, new cells green). The three that go are
