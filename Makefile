@@ -26,11 +26,12 @@ TOP_SOURCES   := $(call design_files,design.json)
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 .PHONY: unit help tech check-withdrawn synth-slice synth-top equiv-slice equiv-slice-placed \
-        check-placed-slice check-freeze bench-misses test ci signoff-bench signoff-early signoff FORCE
+        check-placed-slice check-freeze bench-misses test ci signoff-bench signoff-early signoff signoff-earlier FORCE
 
 help:
 	@echo 'make tech | check-withdrawn | synth-slice | synth-top | equiv-slice | test | ci | signoff-early | signoff | views | check-views | check-withdrawn-views'
 	@echo 'release 1.1: make eco-tree | eco-bench | eco-bench-frozen | synth-eco-top | patch-top | equiv-eco-top | views-eco'
+	@echo 'release 1.2: make views-slice-hold | hold-top | equiv-hold-top | views-hold | check-view-timing-hold | check-port-hold | signoff-earlier'
 
 # Stage keys
 # A key holds the hash of a stage's inputs and settings. It is rewritten only
@@ -148,31 +149,34 @@ equiv-slice-placed: $(EQUIV_DIR)/oam_slice_placed.pass
 # Sign-off
 SIGNOFF_JOBS ?= 8
 
-# Coverage is judged from RTL freeze on, so it runs with the bench.
+# Coverage is judged from RTL freeze on, so it runs with the bench. Release
+# 1.2 has release 1.1's RTL and bench, so that bench runs once, under 1.2.
 signoff-bench:
 	signoff run signoff/oam_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
 	signoff run signoff/nightjar_oam.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
 	$(MAKE) eco-tree
-	signoff run signoff/nightjar_oam_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/nightjar_oam_eco.toml --only lock -j $(SIGNOFF_JOBS)
+	signoff run signoff/nightjar_oam_hold.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
 
 signoff-early: $(PLACED)/oam_slice.def $(TOP_SYNTH)/nightjar_oam.v
 	signoff run signoff/oam_slice.toml --early $(PLACED)/oam_slice.def
 	signoff run signoff/nightjar_oam.toml --early $(TOP_SYNTH)/nightjar_oam.v
 
-# Whole sign-off
-# Both levels are built to GDS and through their timing ECO, the slice first,
-# and each is signed off whole. The functional ECO of release 1.1 then runs
-# on the top's final database, and is signed off whole with its own
-# configuration. The own checks follow, on both hierarchies. Every step runs, its verdict goes to the verdict file,
-# and the target fails at the end if any step failed.
+# Whole sign-off of release 1.2
+# Every level is built to GDS through releases 1.0, 1.1 and 1.2, ECOs
+# included: both levels and their timing ECO, the functional ECO of release
+# 1.1, the slice's views on sign-off's extraction and the port hold ECO of
+# release 1.2. Release 1.2's levels, the released slice and the top of the
+# port hold ECO, are signed off whole, and the own checks run on their
+# hierarchy. Every step runs, its verdict goes to the verdict file, and the
+# target fails at the end if any step failed.
 VERDICTS := $(BUILD)/signoff/verdicts.tsv
 FINAL_SLICE_NETLIST = $(SLICE_FINAL)/6_final.v
-FINAL_TOP_NETLIST   = $(TOP_FINAL)/6_final.v
 
 define verdict
 	@log=$(BUILD)/signoff/$(1).log; \
 	if $(2) > $$log 2>&1; then status=PASS; else status=FAIL; fi; \
-	printf '%s\t%s\t%s\n' '$(1)' $$status "$$(grep -v -e '^\s*$$' -e '^make\[' $$log | tail -1)" >> $(VERDICTS); \
+	printf '%s\t%s\t%s\n' '$(1)' $$status "$$(grep -v -e '^\s*$$' -e '^make\[' $$log | tail -1)" >> $(or $(3),$(VERDICTS)); \
 	echo "$(1): $$status ($$log)"
 endef
 
@@ -181,34 +185,39 @@ signoff:
 	$(MAKE) abstract-slice
 	$(MAKE) eco-top
 	$(MAKE) patch-top
+	$(MAKE) views-slice-hold hold-top
 	$(MAKE) views
 	@mkdir -p $(dir $(VERDICTS)) && : > $(VERDICTS)
 	$(call verdict,signoff_oam_slice,signoff run signoff/oam_slice.toml -j $(SIGNOFF_JOBS))
-	$(call verdict,signoff_nightjar_oam,signoff run signoff/nightjar_oam.toml -j $(SIGNOFF_JOBS))
-	$(call verdict,flat_timing,$(MAKE) flat-timing-cases flat-timing)
+	$(call verdict,signoff_nightjar_oam_hold,signoff run signoff/nightjar_oam_hold.toml -j $(SIGNOFF_JOBS))
+	$(call verdict,equivalence,$(MAKE) equiv-hold-top)
+	$(call verdict,flat_timing,$(MAKE) flat-timing-hold)
+	$(call verdict,boundary_ends,$(MAKE) check-boundary-cases check-boundary)
+	$(call verdict,port_hold,$(MAKE) check-port-hold-cases check-port-hold)
 	$(call verdict,floorplan_slice,$(MAKE) check-floorplan)
-	$(call verdict,floorplan_top,$(MAKE) check-floorplan-cases check-floorplan-top)
-	$(call verdict,slvt_share,$(MAKE) check-vt)
-	$(call verdict,ir_split,$(MAKE) check-ir-split)
-	$(call verdict,xstate_rtl,$(MAKE) check-xstate)
-	$(call verdict,xstate_gates,$(MAKE) check-xstate XCHECK_LEVEL=gates \
-	    XCHECK_TOP_NETLIST=$(FINAL_TOP_NETLIST) XCHECK_SLICE_NETLIST=$(FINAL_SLICE_NETLIST))
-	$(call verdict,scan_flush,$(MAKE) scan-flush-cases scan-flush-slice scan-flush-top)
-	$(call verdict,views_read_back,$(MAKE) check-views-cases check-views)
-	$(call verdict,withdrawn_views,$(MAKE) check-withdrawn-views)
-	$(call verdict,signoff_nightjar_oam_eco,signoff run signoff/nightjar_oam_eco.toml -j $(SIGNOFF_JOBS))
-	$(call verdict,eco_equivalence,$(MAKE) equiv-eco-top)
-	$(call verdict,eco_flat_timing,$(MAKE) flat-timing-eco)
-	$(call verdict,eco_floorplan_top,$(MAKE) check-floorplan-eco-top)
-	$(call verdict,eco_slvt_share,$(MAKE) check-vt-eco)
-	$(call verdict,eco_ir_split,$(MAKE) check-ir-split-eco)
-	$(call verdict,eco_xstate_rtl,$(MAKE) check-xstate-eco)
-	$(call verdict,eco_xstate_gates,$(MAKE) check-xstate-eco XCHECK_LEVEL=gates)
-	$(call verdict,eco_scan_flush,$(MAKE) scan-flush-eco)
-	$(call verdict,eco_views_read_back,$(MAKE) check-views-eco)
-	$(call verdict,eco_withdrawn_views,$(MAKE) check-withdrawn-views-eco)
+	$(call verdict,floorplan_top,$(MAKE) check-floorplan-hold-top)
+	$(call verdict,slvt_share,$(MAKE) check-vt-hold)
+	$(call verdict,ir_split,$(MAKE) check-ir-split-hold)
+	$(call verdict,xstate_rtl,$(MAKE) check-xstate-hold)
+	$(call verdict,xstate_gates,$(MAKE) check-xstate-hold XCHECK_LEVEL=gates)
+	$(call verdict,scan_flush,$(MAKE) scan-flush-hold)
+	$(call verdict,views_read_back,$(MAKE) check-views-hold)
+	$(call verdict,view_timing,$(MAKE) check-view-timing-hold)
+	$(call verdict,withdrawn_views,$(MAKE) check-withdrawn-views-hold)
 	$(call verdict,bench_misses_1_0,$(MAKE) bench-misses)
 	$(PYTHON) scripts/verdicts.py $(VERDICTS)
+
+# Whole sign-off of releases 1.0 and 1.1, run once at release 1.2 on the
+# same build
+EARLIER_VERDICTS := $(BUILD)/signoff/verdicts_earlier.tsv
+
+signoff-earlier:
+	$(MAKE) eco-top
+	$(MAKE) patch-top
+	@mkdir -p $(dir $(EARLIER_VERDICTS)) && : > $(EARLIER_VERDICTS)
+	$(call verdict,signoff_nightjar_oam,signoff run signoff/nightjar_oam.toml -j $(SIGNOFF_JOBS),$(EARLIER_VERDICTS))
+	$(call verdict,signoff_nightjar_oam_eco,signoff run signoff/nightjar_oam_eco.toml -j $(SIGNOFF_JOBS),$(EARLIER_VERDICTS))
+	$(PYTHON) scripts/verdicts.py $(EARLIER_VERDICTS)
 
 # Tests
 UNIT := $(BUILD)/unit

@@ -16,7 +16,7 @@ flat_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7
 flat-timing: | $(PLATFORM)
 	@mkdir -p $(FLAT_DIR)
 	@for corner in $(FLAT_CORNERS); do \
-	    case $$corner in SS) libs='$(call flat_libs,SS)';; FF) libs='$(call flat_libs,FF)';; \
+	    case $$corner in SS) libs='$(call flat_libs,SS)';; TT) libs='$(call flat_libs,TT)';; FF) libs='$(call flat_libs,FF)';; \
 	        *) echo "flat timing: no libraries for corner $$corner"; exit 1;; esac; \
 	    env FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
 	        TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v \

@@ -73,9 +73,16 @@ hold-top: $(HOLD_TOP_FINAL)/6_final.gds
 
 # Hand-off views of release 1.2, both levels
 HOLD_VIEWS := $(HOLD_DIR)/views
+HOLD_NOTE_VIEWS := Release 1.2. The SPEF files and the timing views come from the layout extracted as the \
+    sign-off command extracts it. The setup and hold tables of every input were timed again on the layout at \
+    their own index slews, and each reset is bounded with the clock latency counted, so that the views time \
+    within 1 ps or 1% of the netlist (make check-view-timing).
+HOLD_NOTE_DRIVER := The SDC files of the slice state a BUFx2_ASAP7_75t_R on every input but the clock, the \
+    driver that the top gives it. Those of the top state none, since its inputs meet hold with an ideal driver.
 HOLD_VIEW_SETTINGS = ECO_VIEW_RUN=1 VIEWS=$(HOLD_VIEWS) TOP_FINAL=$(HOLD_TOP_FINAL) VIEW_SLICE_ABSTRACT=$(HOLD_SLICE_VIEWS) \
                      VIEW_TOP_SDC=$(HOLD_SDC) VIEW_SLICE_SPEF=$(HOLD_SLICE_SPEF) VIEW_SLICE_DRIVER=$(HOLD_SLICE_DRIVER) \
-                     VIEW_LATENCY_BOUNDS=1 VIEW_INPUT_TABLES=1
+                     VIEW_LATENCY_BOUNDS=1 VIEW_INPUT_TABLES=1 \
+                     VIEW_NOTES='HOLD_NOTE_VIEWS HOLD_NOTE_DRIVER'
 
 ifndef ECO_VIEW_RUN
 views: views-hold
@@ -135,14 +142,14 @@ $(HOLD_EQUIV_DIR).pass: $(HOLD_EQUIV_DIR).key
 equiv-hold-top: eco-tree $(HOLD_EQUIV_DIR).pass
 
 # The project's own checks on release 1.2's hierarchy
-# Release 1.1's views still read -0.48 ps of hold at s_axi_wdata[21] with the
-# ideal driver that they state, which the read-back must fail on.
+# Release 1.1's slice views, which state no driver, read -2.80 ps of hold at
+# scan_in[3], which the read-back must fail on.
 check-views-hold:
 	$(MAKE) --no-print-directory check-views-cases check-views $(HOLD_VIEW_SETTINGS) \
 	    CHECK_VIEWS_DIR=$(HOLD_CHECKS)/views_check VIEW_CASES_DIR=$(HOLD_CHECKS)/views_cases
 	@mkdir -p $(HOLD_CHECKS)
 	@if $(MAKE) --no-print-directory -s check-view-one VIEWS=$(ECO_VIEWS) TOP_FINAL=$(ECO_TOP_FINAL) ECO_VIEW_RUN=1 \
-	    CHECK_LEVEL=nightjar_oam CHECK_CORNER=fast CHECK_MODE=func CHECK_LOG=$(HOLD_CHECKS)/views_release_1_1.log; then \
+	    CHECK_LEVEL=oam_slice CHECK_CORNER=fast CHECK_MODE=func CHECK_LOG=$(HOLD_CHECKS)/views_release_1_1.log; then \
 	    echo 'check-views-hold: release 1.1 views passed the port slack read-back'; exit 1; fi
 	@grep -h -m1 'under the driver and load that the views state' $(HOLD_CHECKS)/views_release_1_1.log \
 	    || { echo 'check-views-hold: release 1.1 views failed without the port slack message'; exit 1; }

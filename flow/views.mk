@@ -96,6 +96,9 @@ define timing-view
 endef
 VIEW_INPUT_TABLES ?=
 
+# Variables that each hold a paragraph of a release's own for the READMEs
+VIEW_NOTES ?=
+
 define newline
 
 
@@ -131,8 +134,10 @@ VIEW_DONE  = $(foreach level,$(VIEW_LEVELS),$(foreach part,$(VIEW_PARTS),$(VIEWS
 
 views: $(VIEW_DONE)
 	@for level in $(VIEW_LEVELS); do \
+	    source=$(TOP_FINAL); [ $$level = oam_slice ] && source=$(SLICE_FINAL); \
 	    $(PYTHON) scripts/views_readme.py --level $$level --folder $(VIEWS)/$$level \
-	        --source $(call view_final,$$level) --commit "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	        --source $$source --commit "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" \
+	        $(foreach note,$(VIEW_NOTES),--note '$($(note))'); \
 	done
 
 # Read-back of every view, a fresh session for each level, corner and mode

@@ -33,6 +33,23 @@ nightjar_oam_eco,setup_slack_ns,0.070589
 nightjar_oam_eco,synth_cells,10113
 nightjar_oam_eco,timed_endpoints,17382
 nightjar_oam_eco,wire_length_um,224418
+nightjar_oam_hold,bench_cmd_latency_max_cycles,4
+nightjar_oam_hold,bench_egress_cycles_per_event,6
+nightjar_oam_hold,bench_ingress_cycles_per_event,6
+nightjar_oam_hold,bench_ready_wait_max_cycles,5
+nightjar_oam_hold,cell_area_um2,2356.22
+nightjar_oam_hold,core_area_um2,134019
+nightjar_oam_hold,die_area_um2,136161
+nightjar_oam_hold,excepted_endpoints,172
+nightjar_oam_hold,exceptions,12
+nightjar_oam_hold,hold_slack_ns,0.011164
+nightjar_oam_hold,max_delays_ns,1.111
+nightjar_oam_hold,period_ns,1.111
+nightjar_oam_hold,power_mw,538.285
+nightjar_oam_hold,setup_slack_ns,0.071127
+nightjar_oam_hold,synth_cells,10113
+nightjar_oam_hold,timed_endpoints,17382
+nightjar_oam_hold,wire_length_um,224472
 oam_slice,bench_cmd_latency_max_cycles,4
 oam_slice,bench_egress_cycles_per_event,6
 oam_slice,bench_ingress_cycles_per_event,6

@@ -2,6 +2,7 @@
 """Write the README of one level's hand-off views, listing every view with its size."""
 
 import argparse
+import textwrap
 import sys
 from pathlib import Path
 
@@ -32,6 +33,8 @@ def main():
     parser.add_argument("--folder", type=Path, required=True)
     parser.add_argument("--source", required=True, help="folder of the level's final results")
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--note", action="append", default=[],
+                        help="a paragraph of the release's own, once for each")
     args = parser.parse_args()
 
     rows = []
@@ -66,6 +69,8 @@ def main():
               "so each delay here adds that register's arrival at the corner (late for an input's",
               "maximum, early for its minimum) or takes it off (early for an output's maximum,",
               "late for its minimum). The header of each file gives the register and its arrivals."]
+    for note in args.note:
+        lines += [""] + textwrap.wrap(note, 86, break_on_hyphens=False)
     if args.level == "nightjar_oam":
         lines += ["",
                   "The top's netlists hold the slices as instances of oam_slice, whose views are",

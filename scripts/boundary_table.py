@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+"""Compare the top's slack at the slice boundary between sign-off and flat timing."""
+
+import argparse
+import re
+import sys
+
+SLICE_PIN = re.compile(r"^u_slice\d+/[^/]+$")
+IN_SLICE = re.compile(r"^(u_slice\d+)/")
+SIGNOFF_CHECKS = {("max", "setup"): "setup", ("max", "output setup"): "setup",
+                  ("min", "hold"): "hold", ("min", "output hold"): "hold"}
+FLAT_HEADER = ["direction", "check", "end", "slack_ns", "start", "endpoint"]
+FLAT_CHECKS = ("setup", "hold", "setup_joint", "hold_joint")
+COLUMNS = ["end", "direction", "setup_signoff_ps", "setup_flat_ps", "hold_signoff_ps", "hold_flat_ps",
+           "flat_model", "hold_flat_other_ps", "note"]
+
+# The slice's views are written with the router's joint-input model, and
+# sign-off times the top's own gates without it. An end into a slice is
+# therefore compared with flat timing under that model, an end out of a
+# slice with flat timing without it. The other model's hold is reported.
+MODEL = {"into": ("_joint", "joint inputs", ""), "out": ("", "one by one", "_joint")}
+
+
+class ParseError(Exception):
+    pass
+
+
+def number(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        raise ParseError(f"{where}: slack '{text}' is not a number") from None
+    if value != value or abs(value) > 1e6:
+        raise ParseError(f"{where}: slack '{text}' is not a figure")
+    return value
+
+
+def keep_worst(figures, key, slack, start, endpoint=""):
+    if key not in figures or slack < figures[key][0]:
+        figures[key] = (slack, start, endpoint)
+
+
+def read_signoff(path):
+    """Worst slack (ps) and startpoint of every endpoint, by check."""
+    figures = {}
+    with open(path) as stream:
+        for number_, line in enumerate(stream, 1):
+            if not line.startswith("slack\t"):
+                continue
+            where = f"{path} line {number_}"
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                raise ParseError(f"{where}: {len(fields)} fields, not 7")
+            _, side, kind, _, slack, endpoint, start = fields
+            check = SIGNOFF_CHECKS.get((side, kind))
+            if check is None:
+                raise ParseError(f"{where}: unknown check '{side} {kind}'")
+            if not endpoint or not start:
+                raise ParseError(f"{where}: no endpoint or startpoint")
+            keep_worst(figures, (endpoint, check), number(slack, where) * 1000.0, start)
+    if not figures:
+        raise ParseError(f"{path}: no slack rows")
+    return figures
+
+
+def read_flat(path):
+    """Worst slack (ps) of every end of the router's session, by direction and check."""
+    figures = {}
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header != FLAT_HEADER:
+            raise ParseError(f"{path}: header is not {' '.join(FLAT_HEADER)}")
+        for number_, line in enumerate(stream, 2):
+            where = f"{path} line {number_}"
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(FLAT_HEADER):
+                raise ParseError(f"{where}: {len(fields)} fields, not {len(FLAT_HEADER)}")
+            direction, check, end, slack, start, endpoint = fields
+            if direction not in ("into", "out") or check not in FLAT_CHECKS or not end:
+                raise ParseError(f"{where}: unknown row '{direction} {check} {end}'")
+            keep_worst(figures, (direction, end, check), number(slack, where) * 1000.0, start, endpoint)
+    if not figures:
+        raise ParseError(f"{path}: no rows")
+    return figures
+
+
+def boundary_ends(signoff, flat):
+    """The ends that each side finds, as {end: direction}."""
+    signoff_ends = {}
+    for (end, check), (_, start, _) in signoff.items():
+        if SLICE_PIN.match(end):
+            signoff_ends[end] = "into"
+        elif SLICE_PIN.match(start) and "/" in end:
+            signoff_ends[end] = "out"
+    flat_ends = {}
+    for (direction, end, check), (_, start, _) in flat.items():
+        if direction == "into":
+            flat_ends[end] = "into"
+        elif not check.endswith("_joint") and IN_SLICE.match(start) and "/" in end:
+            flat_ends[end] = "out"
+    return signoff_ends, flat_ends
+
+
+def compare(signoff, flat, limit):
+    """Table rows, differences and problems of one corner and mode."""
+    signoff_ends, flat_ends = boundary_ends(signoff, flat)
+    rows, differences, problems = [], [], []
+    for end in sorted(set(signoff_ends) | set(flat_ends), key=natural):
+        direction = signoff_ends.get(end) or flat_ends[end]
+        notes = []
+        if end not in flat_ends:
+            notes.append("not a boundary end in flat timing")
+        if end not in signoff_ends:
+            notes.append("not a boundary end in sign-off")
+        values = {}
+        suffix, model, other = MODEL[direction]
+        for check in ("setup", "hold"):
+            ours = signoff.get((end, check))
+            theirs = flat.get((direction, end, check + suffix))
+            values[f"{check}_signoff"] = ours[0] if ours else None
+            values[f"{check}_flat"] = theirs[0] if theirs else None
+            if ours and theirs:
+                difference = theirs[0] - ours[0]
+                differences.append((abs(difference), end, check, ours[0], theirs[0]))
+                if abs(difference) > limit:
+                    notes.append(f"{check} differs by {difference:+.2f} ps")
+            elif ours or theirs:
+                notes.append(f"{check} only in {'sign-off' if ours else 'flat timing'}")
+            if direction == "into" and theirs:
+                slice_name = end.split("/")[0]
+                if not theirs[2].startswith(slice_name + "/"):
+                    notes.append(f"flat {check} path ends at {theirs[2]}, outside {slice_name}")
+        alternative = flat.get((direction, end, "hold" + other))
+        rows.append([end, direction] + [values[name] for name in
+                    ("setup_signoff", "setup_flat", "hold_signoff", "hold_flat")]
+                    + [model, alternative[0] if alternative else None, "; ".join(notes)])
+        if notes:
+            problems.append((end, notes))
+    differences.sort(key=lambda item: (-item[0], natural(item[1]), item[2]))
+    return rows, differences, problems
+
+
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+def figure(value):
+    return "-" if value is None else f"{value:.3f}"
+
+
+def least(rows, column):
+    values = [row[column] for row in rows if row[column] is not None]
+    return f"{min(values):.2f} ps" if values else "none"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--signoff", required=True, help="sign-off's sta.tsv of the corner and mode")
+    parser.add_argument("--flat", required=True, help="the router session's table of the same corner and mode")
+    parser.add_argument("--label", required=True, help="corner and mode, as in 'FF func'")
+    parser.add_argument("--table", required=True, help="the TSV to write")
+    parser.add_argument("--limit", type=float, default=2.0, help="largest difference allowed, ps")
+    parser.add_argument("--show", type=int, default=10, help="largest differences to print")
+    parser.add_argument("--problems", type=int, default=20, help="disagreeing ends to print")
+    options = parser.parse_args(argv)
+    prefix = f"boundary {options.label}"
+
+    try:
+        signoff = read_signoff(options.signoff)
+        flat = read_flat(options.flat)
+    except (OSError, ParseError) as error:
+        print(f"{prefix}: FAIL, {error}")
+        return 1
+    rows, differences, problems = compare(signoff, flat, options.limit)
+    if not rows:
+        print(f"{prefix}: FAIL, no boundary ends")
+        return 1
+
+    with open(options.table, "w") as stream:
+        stream.write("\t".join(COLUMNS) + "\n")
+        for row in rows:
+            stream.write("\t".join(row[:2] + [figure(value) for value in row[2:6]] + [row[6], figure(row[7]), row[8]]) + "\n")
+
+    largest = "none"
+    if differences:
+        size, end, check = differences[0][:3]
+        largest = f"{size:.2f} ps at {end} ({check})"
+    joint_hold = [row[5] if row[1] == "into" else row[7] for row in rows]
+    joint_least = min([value for value in joint_hold if value is not None], default=None)
+    print(f"{prefix}: {len(rows)} ends, largest difference {largest}; least hold: sign-off {least(rows, 4)}, "
+          f"flat {least(rows, 5)}, flat with joint inputs throughout "
+          f"{'none' if joint_least is None else f'{joint_least:.2f} ps'}")
+    for size, end, check, ours, theirs in differences[:options.show]:
+        print(f"  {size:6.2f} ps  {check:5}  {end}  sign-off {ours:.2f} ps, flat {theirs:.2f} ps")
+
+    if problems:
+        for end, notes in problems[:options.problems]:
+            print(f"  {end}: {'; '.join(notes)}")
+        over = sum(1 for item in differences if item[0] > options.limit)
+        print(f"{prefix}: FAIL, {len(problems)} ends disagree ({over} figures differ by more than "
+              f"{options.limit:g} ps), first {problems[0][0]}: {problems[0][1][0]}")
+        return 1
+    print(f"{prefix}: PASS, every end within {options.limit:g} ps")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
