@@ -189,7 +189,7 @@ signoff:
 	$(MAKE) views
 	@mkdir -p $(dir $(VERDICTS)) && : > $(VERDICTS)
 	$(call verdict,signoff_oam_slice,signoff run signoff/oam_slice.toml -j $(SIGNOFF_JOBS))
-	$(call verdict,signoff_nightjar_oam_hold,signoff run signoff/nightjar_oam_hold.toml -j $(SIGNOFF_JOBS))
+	$(call verdict,signoff_nightjar_oam_hold,signoff run signoff/nightjar_oam_hold.toml --release -j $(SIGNOFF_JOBS))
 	$(call verdict,equivalence,$(MAKE) equiv-hold-top)
 	$(call verdict,flat_timing,$(MAKE) flat-timing-hold)
 	$(call verdict,boundary_ends,$(MAKE) check-boundary-cases check-boundary)
