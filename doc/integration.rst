@@ -269,13 +269,14 @@ Clock         SS (ps)      FF (ps)
 ``alarm_clk`` 94 to 109    52 to 61
 ============= ============ ============
 
-A lighter load only helps, and so does a stronger driver for setup. Hold
-needs the BUFx2. With an ideal driver in its place, the top's own
-constraints read input hold of -0.48 ps at the fast corner
-(``s_axi_wdata[21]``), and the slice's -2.80 ps (``scan_in[3]``), both
-from ``make check-views`` on commit c549db3. A driver faster than the
-BUFx2, a weaker one, a load above 4 fF or a budget that the neighbour
-cannot keep must be timed again with the block's Liberty views.
+A lighter load only helps, and so does a stronger driver for setup. In
+releases 1.0 and 1.1 hold needed the BUFx2: with an ideal driver in its
+place, the top's own constraints read input hold of -0.48 ps at the fast
+corner (``s_axi_wdata[21]``, release 1.0) and the slice's -2.80 ps
+(``scan_in[3]``), both from ``make check-views``. Release 1.2 meets hold at
+every input of the top with an ideal driver (section Release 1.2). A
+weaker driver, a load above 4 fF or a budget that the neighbour cannot
+keep must be timed again with the block's Liberty views.
 
 ``irq`` is a level, active high, in the ``axi_clk`` domain. An interrupt
 controller on another clock must synchronize it.
@@ -494,6 +495,55 @@ between ``clk`` and ``axi_clk`` is unchanged: ``make clock-window`` on the
 ECO's top and its sign-off run gave ``axi_clk`` at most 19.1 ps early and
 22.7 ps late at the fast corner (97.8 and 32.9 ps at the slow), as for
 release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's RTL and every released cell and adds a
+delay cell behind 66 inputs of the top, so that every input of the top
+meets hold with an ideal driver (run record "Views and port hold of release
+1.2"). No port, pin, pin layer or outline of either level moves: the sign-off
+command's frozen check holds the top to release 1.1's ports, pin shapes, pin
+order, outline and the place of every cell. The slice's layout, GDS, LEF
+and netlists are release 1.0's.
+
+Chip integration takes again, from ``hold/views`` in the build folder:
+
+* the top's GDS, netlists, SPEF, Liberty views and SDC files;
+* the slice's SPEF, Liberty views and SDC files, which now come from its
+  released layout extracted as the sign-off command extracts it.
+
+The top's LEF abstract and the slice's GDS, LEF and netlists are the same
+as before. The Liberty views of both levels time within 1 ps or 1% of the
+level's netlist at clock slews of 10 to 40 ps, input slews of 0 to 160 ps
+and loads of 4 to 16 fF, in both modes and at every corner (``make
+check-view-timing-hold``).
+
+Drivers and loads that the views assume:
+
+============ =========================== ================== ==============
+Level        Inputs                      Clock ports        Outputs
+============ =========================== ================== ==============
+top          none (ideal) in the SDC     none; the view is  4 fF
+             files; the top's own        indexed by the
+             constraints time setup      clock's slew
+             behind a BUFx2
+slice        BUFx2_ASAP7_75t_R, stated   none               4 fF
+             in the SDC files, the
+             driver that the top gives
+             it
+============ =========================== ================== ==============
+
+With those, no port of either level has negative slack in any mode or
+corner (``make check-views-hold``). The top's inputs meet hold with an
+ideal driver and a BUFx2 on the clocks at every corner and in both modes
+on the top's own constraints (``make check-port-hold``), so a chip may
+drive them with any cell. The top's constraints take the slices' early
+arcs at the common 5% derate, as flat timing does. Each reset is bounded in
+the SDC files by a maximum delay that counts the clock latency, less the
+latest clock arrival at the registers that it reaches, in place of the
+released bound that ignores the latency, because a Liberty view holds the
+clock tree in its arcs.
 
 Estimates
 ---------

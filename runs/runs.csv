@@ -14,3 +14,4 @@ top_closure,sign-off,0.079,0.000,0.007,0,0,136161
 top_feed_trial,sign-off,0.071,0.000,0.002,0,66,136161
 top_release,sign-off,0.071,0.000,0.002,0,0,136161
 eco_top,sign-off,0.071,0.000,0.011,0,0,136161
+hold_top,sign-off,0.071,0.000,0.011,0,0,136161
