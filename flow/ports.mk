@@ -97,6 +97,9 @@ HOLD_SIGNOFF   := $(BUILD)/signoff/nightjar_oam_hold
 HOLD_CHECKS    := $(HOLD_DIR)/own_checks
 PORT_HOLD_OUT  ?= $(HOLD_SIGNOFF)
 PORT_HOLD_LIBS ?= $(HOLD_SLICE_VIEWS)
+PORT_HOLD_NETLIST ?= $(PORT_HOLD_OUT)/layout/final.v
+# One SPEF for every corner, in place of the sign-off run's three
+PORT_HOLD_SPEF ?=
 PORT_HOLD_DIR  ?= $(HOLD_CHECKS)/port_hold
 signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
@@ -110,17 +113,20 @@ check-port-hold: | $(PLATFORM)
 	        typical) kit=TT; libs='$(call view_kit_libs,TT) $(PORT_HOLD_LIBS)/oam_slice_typical.lib';; \
 	        fast) kit=FF; libs='$(call view_kit_libs,FF) $(PORT_HOLD_LIBS)/oam_slice_fast.lib';; esac; \
 	    log=$(PORT_HOLD_DIR)/$${corner}_$$mode.log; \
-	    env HOLD_CORNER=$$corner HOLD_MODE=$$mode HOLD_LIBS="$$libs" HOLD_NETLIST=$(PORT_HOLD_OUT)/layout/final.v \
-	        HOLD_SPEF=$(PORT_HOLD_OUT)/parasitics/$$kit.spef HOLD_SDC=$(HOLD_SDC) \
+	    env HOLD_CORNER=$$corner HOLD_MODE=$$mode HOLD_LIBS="$$libs" HOLD_NETLIST=$(PORT_HOLD_NETLIST) \
+	        HOLD_SPEF=$(or $(PORT_HOLD_SPEF),$(PORT_HOLD_OUT)/parasitics/$$kit.spef) HOLD_SDC=$(HOLD_SDC) \
 	        HOLD_REPORT=$(PORT_HOLD_DIR)/$${corner}_$$mode.tsv \
 	        $(PNR_RUN) scripts/port_hold.tcl > $$log 2>&1 || bad=1; \
 	    grep -h '^port hold' $$log || { echo "$$log: no verdict"; tail -3 $$log; bad=1; }; \
 	done; done; \
 	exit $$bad
 
-# Release 1.1's top, whose inputs were repaired behind a BUFx2 alone, must fail.
+# Release 1.1's top, whose inputs were repaired behind a BUFx2 alone, must
+# fail. Its final netlist and SPEF stand in for a sign-off run of its own,
+# since its SPEF is extracted as sign-off extracts.
 check-port-hold-cases:
-	@if $(MAKE) --no-print-directory check-port-hold PORT_HOLD_OUT=$(ECO_SIGNOFF) PORT_HOLD_LIBS=$(RELEASED_SLICE_ABSTRACT) \
+	@if $(MAKE) --no-print-directory check-port-hold PORT_HOLD_NETLIST=$(ECO_TOP_FINAL)/6_final.v \
+	    PORT_HOLD_SPEF=$(ECO_TOP_FINAL)/6_final.spef PORT_HOLD_LIBS=$(RELEASED_SLICE_ABSTRACT) \
 	    PORT_HOLD_DIR=$(HOLD_CHECKS)/port_hold_case > $(HOLD_CHECKS)/port_hold_case.log 2>&1; then \
 	    echo 'check-port-hold-cases: release 1.1 passed'; exit 1; fi
 	@grep -h -m1 'miss hold with an ideal driver' $(HOLD_CHECKS)/port_hold_case.log \
