@@ -19,12 +19,12 @@ the fast corner in the top's own timing than in flat timing, and took it
 for a view error. Timed again on release 1.1's sign-off data, the path
 splits into two parts:
 
-=========================================== ============ ============ ============
-Part of the path (fast corner, min)          top on views flat timing  difference
-=========================================== ============ ============ ============
-slice clock pin to ``host_rsp_rdata[27]``     185.5 ps     184.1 ps     +1.4 ps
-AND-OR gate ``_13329_`` behind it (A2)        22.25 ps     14.53 ps     +7.7 ps
-=========================================== ============ ============ ============
+========================================== ============ ============ ============
+Part of the path (fast corner, min)        Top on views Flat timing  Difference
+========================================== ============ ============ ============
+slice clock pin to ``host_rsp_rdata[27]``  185.5 ps     184.1 ps     +1.4 ps
+AND-OR gate ``_13329_`` behind it (A2)     22.25 ps     14.53 ps     +7.7 ps
+========================================== ============ ============ ============
 
 ``_13329_`` is an AO32 whose ``A2`` and ``A3`` both sit on the slice's
 output net. The router times the inputs of a gate that carry one signal as
@@ -33,7 +33,9 @@ the arc: 27.2 ps from its table, 8.2 ps off for the inputs that switch
 together). The sign-off command's timer takes them one by one. Flat timing
 runs on the router, the top's sign-off on its own timer, so most of the
 difference was the two timers' model of that gate and not the view. With
-the router's model turned off the gate takes 22.2 ps in both.
+the router's model turned off, flat timing and the top's sign-off agree on
+every end out of the slices within 0.49 ps at the fast corner (section
+Flat timing and the slice boundary).
 
 **The remaining 1.4 ps was the extraction.** The slice's views were written
 from the router's extraction, which gives the slice 12.766 pF over its
@@ -274,7 +276,7 @@ What failed or was not checked
   so the slices' insides are timed with it wherever the top is signed off
   on the views, and the top's gates without it. Flat timing keeps the
   router's model (+8 ps of hold at the fast corner), and the boundary table
-  gives both. Which model is nearer the silicon was not studied.
+  gives both. Which model holds for the kit's cells was not studied.
 * The shift mode's ends at the slice boundary are not compared: the views
   keep the functional arcs that ``test_mode`` holds constant in shift, so
   sign-off times paths there that flat timing finds constant.
@@ -288,6 +290,12 @@ What failed or was not checked
   from the clock only.
 * Four inputs of the top that are timed against several clocks (``scan_en``)
   or bounded by a maximum delay (the resets) keep the writer's tables.
-* ``signoff run --release`` on the new configuration and the whole runs of
-  releases 1.0 and 1.1 (``make signoff-earlier``) are reported in the README
-  with the clean run.
+* ``make signoff`` on a clean checkout of commit 3ede0dc (56 minutes) ran
+  ``signoff run signoff/nightjar_oam_hold.toml --release``: SIGNOFF PASS,
+  31 passed, with the record check against the run above. Every own check
+  passed there but the boundary table. An earlier clean run, at commit
+  f73a980, also failed the port hold check's case, which read release
+  1.1's sign-off run that ``make signoff`` no longer makes; the case now
+  reads release 1.1's final netlist and SPEF. ``make signoff-earlier`` on
+  the same build then signed off releases 1.0 (SIGNOFF PASS, 30 passed)
+  and 1.1 (SIGNOFF PASS, 31 passed) whole.
