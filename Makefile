@@ -207,16 +207,21 @@ signoff:
 	$(call verdict,bench_misses_1_0,$(MAKE) bench-misses)
 	$(PYTHON) scripts/verdicts.py $(VERDICTS)
 
-# Whole sign-off of releases 1.0 and 1.1, run once at release 1.2 on the
-# same build
+# Whole sign-off of releases 1.0, 1.1 and 1.2: the released slice, which
+# all three share, and the top of each
 EARLIER_VERDICTS := $(BUILD)/signoff/verdicts_earlier.tsv
 
 signoff-earlier:
+	$(MAKE) eco-slice
+	$(MAKE) abstract-slice
 	$(MAKE) eco-top
 	$(MAKE) patch-top
+	$(MAKE) views-slice-hold hold-top
 	@mkdir -p $(dir $(EARLIER_VERDICTS)) && : > $(EARLIER_VERDICTS)
+	$(call verdict,signoff_oam_slice,signoff run signoff/oam_slice.toml -j $(SIGNOFF_JOBS),$(EARLIER_VERDICTS))
 	$(call verdict,signoff_nightjar_oam,signoff run signoff/nightjar_oam.toml -j $(SIGNOFF_JOBS),$(EARLIER_VERDICTS))
 	$(call verdict,signoff_nightjar_oam_eco,signoff run signoff/nightjar_oam_eco.toml -j $(SIGNOFF_JOBS),$(EARLIER_VERDICTS))
+	$(call verdict,signoff_nightjar_oam_hold,signoff run signoff/nightjar_oam_hold.toml --release -j $(SIGNOFF_JOBS),$(EARLIER_VERDICTS))
 	$(PYTHON) scripts/verdicts.py $(EARLIER_VERDICTS)
 
 # Tests
