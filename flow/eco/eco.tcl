@@ -1,6 +1,7 @@
 # Timing ECO on a routed level, from its final database to a new 6_1_fill
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common snapshot.tcl]
 
 foreach name {ECO_SOURCE_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN TIMING_SDC CORNERS RCX_RULES} {
   if { ![env_var_exists_and_non_empty $name] } {
@@ -66,30 +67,6 @@ proc timing_figures {} {
   dict set figures cap [sta::max_capacitance_violation_count]
   dict set figures fanout [sta::max_fanout_violation_count]
   return $figures
-}
-
-# Instances and net connections, to tell what the repair changed
-proc layout_snapshot { block } {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-                                      [$inst getOrient] [$inst getPlacementStatus]]
-  }
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [list "" [$bterm getName]]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $cells $nets]
 }
 
 # Signal nets of the given cells and of every cell within 1 um of them,
@@ -190,7 +167,8 @@ if { [llength $repairs] > 0 } {
     set_dont_use $::env(DONT_USE_CELLS)
   }
   remove_fillers
-  lassign [layout_snapshot $block] cells_before nets_before
+  set cells_before [cell_snapshot $block 1]
+  set nets_before [net_snapshot $block]
 
   # Repair on the extracted wires
   global_route -start_incremental
@@ -231,7 +209,8 @@ if { [llength $repairs] > 0 } {
   check_placement -verbose
 
   # Changes by cell
-  lassign [layout_snapshot $block] cells_after nets_after
+  set cells_after [cell_snapshot $block 1]
+  set nets_after [net_snapshot $block]
   dict for {name entry} $cells_after {
     if { ![dict exists $cells_before $name] } {
       lappend added [lindex $entry 0]

@@ -1,6 +1,7 @@
 # Functional ECO on a routed level: the new netlist into its final database
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common snapshot.tcl]
 
 foreach name {PATCH_SOURCE_DIR PATCH_NETLIST NETLIST_UPDATE_TCL ECO_SETUP_MARGIN ECO_HOLD_MARGIN TIMING_SDC CORNERS} {
   if { ![env_var_exists_and_non_empty $name] } {
@@ -13,35 +14,6 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set report_file $::env(REPORTS_DIR)/6_patch.rpt
 file delete -force $report_file $::env(REPORTS_DIR)/6_patch_nets.txt $::env(REPORTS_DIR)/6_patch_cells.txt \
   $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Master, place, orientation and status of every cell
-proc placement_snapshot { block } {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-                                      [$inst getOrient] [$inst getPlacementStatus]]
-  }
-  return $cells
-}
-
-# Pins of every signal net
-proc net_snapshot { block } {
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [list "" [$bterm getName]]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return $nets
-}
 
 # Worst slack of each corner and side, and the ends under a limit
 proc timing_summary { setup_limit hold_limit } {
@@ -81,7 +53,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 }
 
 remove_fillers
-set cells_before [placement_snapshot $block]
+set cells_before [cell_snapshot $block 1]
 set nets_before [net_snapshot $block]
 
 # Every cell of the release is locked while the new netlist comes in, so
@@ -104,7 +76,7 @@ foreach name $locked {
 check_placement -verbose
 
 # Changes by cell
-set cells_after [placement_snapshot $block]
+set cells_after [cell_snapshot $block 1]
 set nets_after [net_snapshot $block]
 set added {}
 set removed {}
@@ -186,7 +158,7 @@ puts "Functional ECO: repairs needed: [expr { [llength $repairs] ? $repairs : {n
 # change are routed again.
 set repaired {}
 if { [llength $repairs] > 0 } {
-  set cells_routed [placement_snapshot $block]
+  set cells_routed [cell_snapshot $block 1]
   set nets_routed [net_snapshot $block]
   global_route -start_incremental
   set kept [get_cells *]
@@ -210,7 +182,7 @@ if { [llength $repairs] > 0 } {
   }
   check_placement -verbose
   set new_cells {}
-  dict for {name entry} [placement_snapshot $block] {
+  dict for {name entry} [cell_snapshot $block 1] {
     if { ![dict exists $cells_routed $name] } {
       lappend new_cells $name
       lappend repaired [lindex $entry 0]

@@ -1,6 +1,7 @@
 # Hold at the top's inputs with an ideal driver, on a routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common snapshot.tcl]
 
 foreach name {HOLD_SOURCE_DIR ECO_HOLD_MARGIN TIMING_SDC CORNERS} {
   if { ![env_var_exists_and_non_empty $name] } {
@@ -12,33 +13,6 @@ set margin $::env(ECO_HOLD_MARGIN)
 set report_file $::env(REPORTS_DIR)/6_hold.rpt
 file delete -force $report_file $::env(REPORTS_DIR)/6_hold_nets.txt $::env(REPORTS_DIR)/6_hold_cells.txt \
   $::env(REPORTS_DIR)/6_hold_ports.txt $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Master, place and orientation of every cell, and the pins of every signal net
-proc cell_snapshot { block } {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-
-proc net_snapshot { block } {
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [list "" [$bterm getName]]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return $nets
-}
 
 # Hold slack of every data input at each corner, and the worst of each side
 proc input_hold {} {
