@@ -6,6 +6,11 @@ FLAT_SLICE_OUT  ?= $(BUILD)/signoff/oam_slice
 FLAT_CORNERS    ?= SS FF
 FLAT_TOP_SDC    ?= constraints/nightjar_oam.sdc
 
+# The router's gate model (0 or 1), left at its default when empty
+FLAT_JOINT_INPUTS ?=
+joint_inputs_hook := tools/joint_inputs.tcl
+joint_inputs_env = $(if $(1),JOINT_INPUTS=$(1) JOINT_INPUTS_HOOK=$(joint_inputs_hook),-u JOINT_INPUTS)
+
 # The kit's libraries of one corner, every threshold voltage, and the memory
 flat_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
               AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -18,7 +23,7 @@ flat-timing: | $(PLATFORM)
 	@for corner in $(FLAT_CORNERS); do \
 	    case $$corner in SS) libs='$(call flat_libs,SS)';; TT) libs='$(call flat_libs,TT)';; FF) libs='$(call flat_libs,FF)';; \
 	        *) echo "flat timing: no libraries for corner $$corner"; exit 1;; esac; \
-	    env FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    env $(call joint_inputs_env,$(FLAT_JOINT_INPUTS)) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
 	        TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v \
 	        TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$$corner.spef SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
 	        FLAT_SDC=$(FLAT_TOP_SDC) TOP_PORT_SDC=$(FLAT_TOP_OUT)/timing/func/$$corner/effective.sdc \

@@ -29,7 +29,8 @@ $(HOLD_SLICE_SPEF): $(HOLD_DIR)/oam_slice/extract.key
 # flow's mode and without the driving cell, as the released ones were made
 $(HOLD_SLICE_VIEWS)/views.key: FORCE $(HOLD_SLICE_SPEF)
 	$(call write-key,$(HOLD_SLICE_SPEF) $(RELEASED_SLICE_ABSTRACT)/oam_slice.lef flow/views/timing_model.tcl \
-	    flow/views/input_tables.tcl scripts/view_inputs.py constraints/oam_slice.sdc $(SDC_HELPER),$(TOOL_VERSIONS))
+	    flow/views/input_tables.tcl flow/views/view_session.tcl tools/joint_inputs.tcl scripts/view_inputs.py \
+	    constraints/oam_slice.sdc $(SDC_HELPER),$(TOOL_VERSIONS))
 
 # The views of release 1.2 take their inputs' tables from the layout.
 $(HOLD_SLICE_VIEWS)/oam_slice.lef: VIEW_INPUT_TABLES = 1
@@ -143,7 +144,7 @@ $(HOLD_EQUIV_DIR).pass: $(HOLD_EQUIV_DIR).key
 	cp $< $@
 
 .PHONY: equiv-hold-top check-views-hold check-view-timing-hold check-withdrawn-views-hold check-floorplan-hold-top \
-        flat-timing-hold check-vt-hold check-ir-split-hold check-xstate-hold scan-flush-hold picture-hold-final
+        flat-timing-hold check-top-ports-hold check-vt-hold check-ir-split-hold check-xstate-hold scan-flush-hold picture-hold-final
 
 equiv-hold-top: eco-tree $(HOLD_EQUIV_DIR).pass
 
@@ -171,6 +172,9 @@ check-floorplan-hold-top: check-floorplan-cases
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level top --platform $(PLATFORM_DIR) \
 	    --config flow/nightjar_oam/config.mk --lef $(HOLD_SLICE_VIEWS)/oam_slice.lef \
 	    --start $(TOP_RESULTS)/2_floorplan.def --placed $(HOLD_TOP_FINAL)/6_final.def --pending signoff/pending
+
+check-top-ports-hold:
+	$(MAKE) --no-print-directory check-top-ports-cases check-top-ports
 
 flat-timing-hold:
 	$(MAKE) --no-print-directory flat-timing-cases flat-timing FLAT_TOP_OUT=$(HOLD_SIGNOFF) FLAT_DIR=$(HOLD_CHECKS)/flat \

@@ -106,6 +106,7 @@ endef
 
 # The top's timing views
 $(VIEWS)/nightjar_oam/.liberty.done: $(TOP_FINAL)/6_final.odb flow/views/timing_model.tcl flow/views/input_tables.tcl \
+                                    flow/views/view_session.tcl \
                                     scripts/view_inputs.py $(VIEW_TOP_SDC) $(VIEWS)/oam_slice/.abstract.done | $(PLATFORM)
 	@mkdir -p $(@D)/logs
 	@echo 'timing views of nightjar_oam at the $(VIEW_CORNERS) corners'

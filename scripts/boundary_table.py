@@ -14,11 +14,14 @@ FLAT_CHECKS = ("setup", "hold", "setup_joint", "hold_joint")
 COLUMNS = ["end", "direction", "setup_signoff_ps", "setup_flat_ps", "hold_signoff_ps", "hold_flat_ps",
            "flat_model", "hold_flat_other_ps", "note"]
 
-# The slice's views are written with the router's joint-input model, and
-# sign-off times the top's own gates without it. An end into a slice is
-# therefore compared with flat timing under that model, an end out of a
-# slice with flat timing without it. The other model's hold is reported.
+# The slice's views of release 1.2 are written with the router's joint-input
+# model, and sign-off times the top's own gates without it. An end into a
+# slice is therefore compared with flat timing under that model, an end out
+# of a slice with flat timing without it. The other model's hold is reported.
+# With one model for every end (--joint-inputs), flat timing's only figures
+# are compared.
 MODEL = {"into": ("_joint", "joint inputs", ""), "out": ("", "one by one", "_joint")}
+MODEL_NAME = {0: "one by one", 1: "joint inputs"}
 
 
 class ParseError(Exception):
@@ -101,8 +104,13 @@ def boundary_ends(signoff, flat):
     return signoff_ends, flat_ends
 
 
-def compare(signoff, flat, limit):
+def compare(signoff, flat, limit, joint_inputs=None):
     """Table rows, differences and problems of one corner and mode."""
+    if joint_inputs is not None:
+        single = ("", MODEL_NAME[joint_inputs], None)
+        models = {"into": single, "out": single}
+    else:
+        models = MODEL
     signoff_ends, flat_ends = boundary_ends(signoff, flat)
     rows, differences, problems = [], [], []
     for end in sorted(set(signoff_ends) | set(flat_ends), key=natural):
@@ -113,7 +121,7 @@ def compare(signoff, flat, limit):
         if end not in signoff_ends:
             notes.append("not a boundary end in sign-off")
         values = {}
-        suffix, model, other = MODEL[direction]
+        suffix, model, other = models[direction]
         for check in ("setup", "hold"):
             ours = signoff.get((end, check))
             theirs = flat.get((direction, end, check + suffix))
@@ -130,7 +138,7 @@ def compare(signoff, flat, limit):
                 slice_name = end.split("/")[0]
                 if not theirs[2].startswith(slice_name + "/"):
                     notes.append(f"flat {check} path ends at {theirs[2]}, outside {slice_name}")
-        alternative = flat.get((direction, end, "hold" + other))
+        alternative = None if other is None else flat.get((direction, end, "hold" + other))
         rows.append([end, direction] + [values[name] for name in
                     ("setup_signoff", "setup_flat", "hold_signoff", "hold_flat")]
                     + [model, alternative[0] if alternative else None, "; ".join(notes)])
@@ -162,6 +170,8 @@ def main(argv=None):
     parser.add_argument("--limit", type=float, default=2.0, help="largest difference allowed, ps")
     parser.add_argument("--show", type=int, default=10, help="largest differences to print")
     parser.add_argument("--problems", type=int, default=20, help="disagreeing ends to print")
+    parser.add_argument("--joint-inputs", type=int, choices=(0, 1),
+                        help="flat timing ran with this one gate model for every end")
     options = parser.parse_args(argv)
     prefix = f"boundary {options.label}"
 
@@ -171,7 +181,12 @@ def main(argv=None):
     except (OSError, ParseError) as error:
         print(f"{prefix}: FAIL, {error}")
         return 1
-    rows, differences, problems = compare(signoff, flat, options.limit)
+    if options.joint_inputs is not None:
+        others = sorted({check for (_, _, check) in flat if check.endswith("_joint")})
+        if others:
+            print(f"{prefix}: FAIL, flat timing ran with one gate model, but its table holds {', '.join(others)}")
+            return 1
+    rows, differences, problems = compare(signoff, flat, options.limit, options.joint_inputs)
     if not rows:
         print(f"{prefix}: FAIL, no boundary ends")
         return 1
@@ -185,11 +200,15 @@ def main(argv=None):
     if differences:
         size, end, check = differences[0][:3]
         largest = f"{size:.2f} ps at {end} ({check})"
-    joint_hold = [row[5] if row[1] == "into" else row[7] for row in rows]
-    joint_least = min([value for value in joint_hold if value is not None], default=None)
+    if options.joint_inputs is None:
+        joint_hold = [row[5] if row[1] == "into" else row[7] for row in rows]
+        joint_least = min([value for value in joint_hold if value is not None], default=None)
+        model = (f", flat with joint inputs throughout "
+                 f"{'none' if joint_least is None else f'{joint_least:.2f} ps'}")
+    else:
+        model = f" ({MODEL_NAME[options.joint_inputs]} throughout)"
     print(f"{prefix}: {len(rows)} ends, largest difference {largest}; least hold: sign-off {least(rows, 4)}, "
-          f"flat {least(rows, 5)}, flat with joint inputs throughout "
-          f"{'none' if joint_least is None else f'{joint_least:.2f} ps'}")
+          f"flat {least(rows, 5)}{model}")
     for size, end, check, ours, theirs in differences[:options.show]:
         print(f"  {size:6.2f} ps  {check:5}  {end}  sign-off {ours:.2f} ps, flat {theirs:.2f} ps")
 

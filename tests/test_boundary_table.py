@@ -169,3 +169,49 @@ def test_no_boundary_end_fails(tmp_path, capsys):
     flat_rows = FLAT_ROWS[9:]
     assert run(tmp_path, signoff_rows=signoff_rows, flat_rows=flat_rows) == 1
     assert "no boundary ends" in capsys.readouterr().out
+
+
+# One gate model for every end: flat timing writes setup and hold alone
+ONE_MODEL_ROWS = [row for row in FLAT_ROWS if not row[1].endswith("_joint")]
+
+
+def run_one_model(tmp_path, flat_rows=ONE_MODEL_ROWS, model="0"):
+    write_signoff(tmp_path / "sta.tsv", SIGNOFF_ROWS)
+    write_flat(tmp_path / "flat.tsv", flat_rows)
+    return boundary_table.main(["--signoff", str(tmp_path / "sta.tsv"), "--flat", str(tmp_path / "flat.tsv"),
+                                "--label", "FF func", "--table", str(tmp_path / "table.tsv"), "--joint-inputs", model])
+
+
+def test_one_model_compares_every_end_on_its_figures(tmp_path, capsys):
+    assert run_one_model(tmp_path) == 0
+    output = capsys.readouterr().out
+    assert "least hold: sign-off 20.00 ps, flat 20.50 ps (one by one throughout)" in output
+    rows = table(tmp_path)
+    # the end into the slice takes the setup and hold rows, not the joint ones
+    assert rows["u_slice1/fr_cmd_ready"][2:8] == ["300.000", "301.000", "40.000", "39.000", "one by one", "-"]
+    assert rows["u_pipe.q[0]$_DFF_P_/D"][6:8] == ["one by one", "-"]
+
+
+def test_one_model_names_the_joint_model(tmp_path, capsys):
+    assert run_one_model(tmp_path, model="1") == 0
+    assert "(joint inputs throughout)" in capsys.readouterr().out
+    assert table(tmp_path)["u_slice1/fr_cmd_ready"][6] == "joint inputs"
+
+
+def test_one_model_difference_over_limit_fails(tmp_path, capsys):
+    flat_rows = [row if not (row[2] == "u_slice1/fr_cmd_ready" and row[1] == "hold") else row[:3] + ("0.036000",) + row[4:]
+                 for row in ONE_MODEL_ROWS]
+    assert run_one_model(tmp_path, flat_rows=flat_rows) == 1
+    assert "u_slice1/fr_cmd_ready: hold differs by -4.00 ps" in capsys.readouterr().out
+
+
+def test_one_model_with_joint_rows_fails(tmp_path, capsys):
+    assert run_one_model(tmp_path, flat_rows=FLAT_ROWS) == 1
+    assert "FAIL, flat timing ran with one gate model, but its table holds hold_joint, setup_joint" \
+        in capsys.readouterr().out
+
+
+def test_one_model_without_into_rows_fails(tmp_path, capsys):
+    flat_rows = [row for row in ONE_MODEL_ROWS if row[0] != "into"]
+    assert run_one_model(tmp_path, flat_rows=flat_rows) == 1
+    assert "u_slice1/fr_cmd_ready: not a boundary end in flat timing" in capsys.readouterr().out

@@ -2,26 +2,16 @@
 #
 # The view's writer gives an input's setup a slope against the input's slew
 # about half that of the layout where the input drives a long wire, so the
-# tables are timed again here, on the layout, at each of their index slews.
-# The session is set up as the view's own: one corner, the flow's mode,
-# no driving cell, propagated clocks from a source latency of 0.
+# tables are timed again here, on the layout, at each of their index slews,
+# in the view's own session.
 
-foreach name {VIEW_LIBS VIEW_ODB VIEW_SPEF VIEW_SDC VIEW_POINTS VIEW_FIGURES} {
+foreach name {VIEW_POINTS VIEW_FIGURES} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     error "input_tables: $name is not set"
   }
 }
-
-foreach lib $::env(VIEW_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(VIEW_ODB)
-read_spef $::env(VIEW_SPEF)
-
-set ::env(SDC_VIEWS) 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+set view_label input_tables
+source [file join [file dirname [file normalize [info script]]] view_session.tcl]
 
 # A table gives the bare check, so the margins stay with the integrator.
 set_clock_uncertainty -setup 0 [all_clocks]
