@@ -3,8 +3,20 @@
 VIEW_TIMING_DIR    ?= $(BUILD)/view_timing
 VIEW_TIMING_CASES  ?= $(VIEW_TIMING_DIR)/cases
 
-# Boundary points as clock slew/input slew/output load, in ps and fF
-VIEW_TIMING_POINTS ?= 10/0/4 10/10/4 40/40/16 20/160/8
+# Boundary points as clock slew/input slew/output load, in ps and fF. A
+# point that ends in /driver drives each input by the cell that the level's
+# SDC states, with the input slew at that cell's own input.
+VIEW_TIMING_POINTS ?= 10/0/4 10/10/4 40/40/16 20/160/8 10/20/4/driver
+
+# Driver of a driven point where the level's SDC states none (the top's),
+# the one that the top gives the slice
+VIEW_TIMING_DRIVER ?= BUFx2_ASAP7_75t_R
+
+# With JOINT_INPUTS set (0 or 1), the netlist side sources JOINT_INPUTS_HOOK
+# and sets the router's joint-input model so. Sign-off's timer takes a gate's
+# inputs one by one, as 0 does.
+JOINT_INPUTS      ?=
+JOINT_INPUTS_HOOK ?=
 
 # Cores of each lane. A lane runs its jobs one after another, so there are as
 # many jobs at once as lanes.
@@ -27,6 +39,8 @@ view-timing-session:
 	    TIMING_VIEW_LIB=$(TIMING_VIEW_LIB) TIMING_VIEW_LEF=$(VIEWS)/$(TIMING_LEVEL)/$(TIMING_LEVEL).lef \
 	    TIMING_SDC=$(VIEWS)/$(TIMING_LEVEL)/sdc/$(TIMING_LEVEL)_$(TIMING_MODE)_$(TIMING_CORNER).sdc \
 	    TIMING_CLOCK_SLEW=$(call timing_point,1) TIMING_INPUT_SLEW=$(call timing_point,2) TIMING_LOAD=$(call timing_point,3) \
+	    TIMING_DRIVE=$(call timing_point,4) TIMING_DEFAULT_DRIVER=$(VIEW_TIMING_DRIVER) \
+	    $(if $(JOINT_INPUTS),JOINT_INPUTS=$(JOINT_INPUTS) JOINT_INPUTS_HOOK=$(JOINT_INPUTS_HOOK)) \
 	    TIMING_TABLE=$(TIMING_OUT)/$(TIMING_SIDE).tsv \
 	    $(PNR_RUN) scripts/view_timing.tcl > $(TIMING_OUT)/$(TIMING_SIDE).log 2>&1 \
 	    || { tail -5 $(TIMING_OUT)/$(TIMING_SIDE).log; exit 1; }

@@ -12,6 +12,17 @@ foreach name {TIMING_SIDE TIMING_LEVEL TIMING_LIBS TIMING_LEFS TIMING_NETLIST TI
 }
 set side $::env(TIMING_SIDE)
 set level $::env(TIMING_LEVEL)
+set drive [expr { [info exists ::env(TIMING_DRIVE)] ? $::env(TIMING_DRIVE) : "" }]
+if { $drive ni {"" driver} } {
+  fail "the point's drive '$drive' is neither empty nor driver"
+}
+set joint [expr { [info exists ::env(JOINT_INPUTS)] ? $::env(JOINT_INPUTS) : "" }]
+if { $joint ni {"" 0 1} } {
+  fail "JOINT_INPUTS is '$joint', not 0 or 1"
+}
+if { $joint ne "" && (![info exists ::env(JOINT_INPUTS_HOOK)] || ![file readable $::env(JOINT_INPUTS_HOOK)]) } {
+  fail "JOINT_INPUTS is set and JOINT_INPUTS_HOOK names no readable file"
+}
 if { $side eq "netlist" } {
   set own_files [list $::env(TIMING_SPEF)]
 } elseif { $side eq "view" } {
@@ -38,6 +49,14 @@ if { $side eq "netlist" } {
   read_verilog $::env(TIMING_NETLIST)
   link_design $level
   read_spef $::env(TIMING_SPEF)
+
+  # The view has no gates of its own to time, so the router's joint-input
+  # model is set on this side alone.
+  if { $joint ne "" } {
+    source $::env(JOINT_INPUTS_HOOK)
+    joint_inputs $joint
+    puts "view timing: joint-input model $joint"
+  }
 } else {
   read_liberty $::env(TIMING_VIEW_LIB)
   read_lef $::env(TIMING_VIEW_LEF)
@@ -71,21 +90,26 @@ if { $side eq "netlist" } {
 }
 
 # Integration SDC
-# The design is already current, and a driving cell would stand in for the
-# input slew that the boundary sets, so both kinds of line are left out.
+# The design is already current, so that line is left out. The driving
+# cells are set after the boundary's input slew, and only at a driven point.
 set sdc [open $::env(TIMING_SDC)]
 set sdc_lines [split [read $sdc] "\n"]
 close $sdc
 set kept {}
-set driving_cells 0
+set driving_cells {}
 foreach line $sdc_lines {
   if { [string match "set_driving_cell*" $line] } {
-    incr driving_cells
+    if { [string index $line end] eq "\\" } {
+      fail "unparsed driving cell line, continued on the next: $line"
+    }
+    lappend driving_cells $line
   } elseif { ![string match "current_design*" $line] } {
     lappend kept $line
   }
 }
-puts "view timing: $driving_cells driving cell lines left out of the SDC"
+if { $drive eq "" } {
+  puts "view timing: [llength $driving_cells] driving cell lines left out of the SDC"
+}
 set sdc_copy [file rootname $::env(TIMING_TABLE)].sdc
 set sdc [open $sdc_copy w]
 puts $sdc [join $kept "\n"]
@@ -116,6 +140,65 @@ set_input_transition $::env(TIMING_INPUT_SLEW) $data_inputs
 set_load -pin_load $::env(TIMING_LOAD) [all_outputs]
 puts "view timing: clock ports $clock_ports at $::env(TIMING_CLOCK_SLEW), [llength $data_inputs] inputs at\
   $::env(TIMING_INPUT_SLEW), [llength [all_outputs]] outputs at $::env(TIMING_LOAD)"
+
+# Driven point
+# Each input is driven by the cell that the SDC states, with the point's
+# input slew at the driver's own input. Every input figure is then taken at
+# the driver's input and counts its delay into the netlist's RC wire or into
+# the view's lumped pin. A level whose SDC states no driver takes
+# TIMING_DEFAULT_DRIVER on every data input.
+if { $drive eq "driver" } {
+  set slew $::env(TIMING_INPUT_SLEW)
+  set cells {}
+  set driven {}
+  set drive_lines {}
+  foreach line $driving_cells {
+    if { ![regexp {\-lib_cell \{?([^\s\}]+)\}?} $line -> cell]
+         || ![regexp {\[get_ports \{[^\}]+\}\]} $line] } {
+      fail "unparsed driving cell line: $line"
+    }
+    lappend cells $cell
+    foreach {whole names} [regexp -all -inline {\[get_ports \{([^\}]+)\}\]} $line] {
+      lappend driven {*}$names
+    }
+    set line [regsub -all {\s-input_transition_(rise|fall)\s+\S+} $line ""]
+    lappend drive_lines [regsub {^set_driving_cell} $line \
+                           "set_driving_cell -input_transition_rise $slew -input_transition_fall $slew"]
+  }
+  set origin "the SDC"
+  if { $driving_cells eq "" } {
+    if { ![info exists ::env(TIMING_DEFAULT_DRIVER)] || $::env(TIMING_DEFAULT_DRIVER) eq "" } {
+      fail "the SDC states no driving cell and TIMING_DEFAULT_DRIVER is not set"
+    }
+    set cells [list $::env(TIMING_DEFAULT_DRIVER)]
+    set origin "TIMING_DEFAULT_DRIVER, as the SDC states none"
+    foreach port $data_inputs {
+      lappend driven [get_full_name $port]
+    }
+  }
+  set cells [lsort -unique $cells]
+  foreach cell $cells {
+    if { [get_lib_cells -quiet */$cell] eq "" } {
+      fail "driving cell $cell is in no library"
+    }
+  }
+  if { $driving_cells eq "" } {
+    set_driving_cell -lib_cell $cells -pin Y -input_transition_rise $slew -input_transition_fall $slew $data_inputs
+  }
+  foreach line $drive_lines {
+    eval $line
+  }
+
+  set driven [lsort -unique $driven]
+  set ramp 0
+  foreach port $data_inputs {
+    if { [get_full_name $port] ni $driven } {
+      incr ramp
+    }
+  }
+  puts "view timing: [llength $driven] inputs driven by [join $cells {, }] from $origin, at $slew ps on its\
+    input; $ramp data inputs at the ramp"
+}
 
 # Port delays of 0 against each port's own clock
 # With the data at the port at the clock edge, an input's max slack is the
