@@ -162,16 +162,16 @@ signoff-early: $(PLACED)/oam_slice.def $(TOP_SYNTH)/nightjar_oam.v
 	signoff run signoff/oam_slice.toml --early $(PLACED)/oam_slice.def
 	signoff run signoff/nightjar_oam.toml --early $(TOP_SYNTH)/nightjar_oam.v
 
-# Whole sign-off of release 1.2
-# Every level is built to GDS through releases 1.0, 1.1 and 1.2, ECOs
+# Whole sign-off of release 1.3
+# Every level is built to GDS through releases 1.0, 1.1, 1.2 and 1.3, ECOs
 # included: both levels and their timing ECO, the functional ECO of release
 # 1.1, the slice's views on sign-off's extraction and the port hold ECO of
-# release 1.2. Release 1.2's levels, the released slice and the top of the
-# port hold ECO, are signed off whole, and the own checks run on their
-# hierarchy. Every step runs, its verdict goes to the verdict file, and the
-# target fails at the end if any step failed.
+# release 1.2, and the isolation of the slice's inputs with release 1.2's top
+# on the new slices. Release 1.3's levels are signed off whole under the
+# release bars, and the own checks run on their hierarchy. Every step runs,
+# its verdict goes to the verdict file, and the target fails at the end if any
+# step failed.
 VERDICTS := $(BUILD)/signoff/verdicts.tsv
-FINAL_SLICE_NETLIST = $(SLICE_FINAL)/6_final.v
 
 define verdict
 	@log=$(BUILD)/signoff/$(1).log; \
@@ -186,24 +186,27 @@ signoff:
 	$(MAKE) eco-top
 	$(MAKE) patch-top
 	$(MAKE) views-slice-hold hold-top
+	$(MAKE) views-slice-iso iso-top
 	$(MAKE) views
 	@mkdir -p $(dir $(VERDICTS)) && : > $(VERDICTS)
-	$(call verdict,signoff_oam_slice,signoff run signoff/oam_slice.toml -j $(SIGNOFF_JOBS))
-	$(call verdict,signoff_nightjar_oam_hold,signoff run signoff/nightjar_oam_hold.toml --release -j $(SIGNOFF_JOBS))
-	$(call verdict,equivalence,$(MAKE) equiv-hold-top)
-	$(call verdict,flat_timing,$(MAKE) flat-timing-hold)
-	$(call verdict,boundary_ends,$(MAKE) check-boundary-cases check-boundary)
-	$(call verdict,port_hold,$(MAKE) check-port-hold-cases check-port-hold)
-	$(call verdict,floorplan_slice,$(MAKE) check-floorplan)
-	$(call verdict,floorplan_top,$(MAKE) check-floorplan-hold-top)
-	$(call verdict,slvt_share,$(MAKE) check-vt-hold)
-	$(call verdict,ir_split,$(MAKE) check-ir-split-hold)
-	$(call verdict,xstate_rtl,$(MAKE) check-xstate-hold)
-	$(call verdict,xstate_gates,$(MAKE) check-xstate-hold XCHECK_LEVEL=gates)
-	$(call verdict,scan_flush,$(MAKE) scan-flush-hold)
-	$(call verdict,views_read_back,$(MAKE) check-views-hold)
-	$(call verdict,view_timing,$(MAKE) check-view-timing-hold)
-	$(call verdict,withdrawn_views,$(MAKE) check-withdrawn-views-hold)
+	$(call verdict,signoff_oam_slice_iso,signoff run signoff/oam_slice_iso.toml --release -j $(SIGNOFF_JOBS))
+	$(call verdict,signoff_nightjar_oam_iso,signoff run signoff/nightjar_oam_iso.toml --release -j $(SIGNOFF_JOBS))
+	$(call verdict,equivalence_slice,$(MAKE) equiv-iso-slice)
+	$(call verdict,equivalence_top,$(MAKE) equiv-iso-top)
+	$(call verdict,flat_timing,$(MAKE) flat-timing-iso)
+	$(call verdict,boundary_ends,$(MAKE) check-boundary-iso)
+	$(call verdict,top_ports,$(MAKE) check-top-ports-iso)
+	$(call verdict,port_hold,$(MAKE) check-port-hold-cases check-port-hold-iso)
+	$(call verdict,floorplan_slice,$(MAKE) check-floorplan-iso)
+	$(call verdict,floorplan_top,$(MAKE) check-floorplan-iso-top)
+	$(call verdict,slvt_share,$(MAKE) check-vt-iso)
+	$(call verdict,ir_split,$(MAKE) check-ir-split-iso)
+	$(call verdict,xstate_rtl,$(MAKE) check-xstate-iso)
+	$(call verdict,xstate_gates,$(MAKE) check-xstate-iso XCHECK_LEVEL=gates)
+	$(call verdict,scan_flush,$(MAKE) scan-flush-iso)
+	$(call verdict,views_read_back,$(MAKE) check-views-iso)
+	$(call verdict,view_timing,$(MAKE) check-view-timing-iso)
+	$(call verdict,withdrawn_views,$(MAKE) check-withdrawn-views-iso)
 	$(call verdict,bench_misses_1_0,$(MAKE) bench-misses)
 	$(PYTHON) scripts/verdicts.py $(VERDICTS)
 

@@ -1,0 +1,139 @@
+# Release 1.3: release 1.2's top on the isolated slices
+# The top's layout stays as release 1.2 left it. It takes the slice's new
+# abstract, views and GDS, and its slice inputs are timed again against the
+# hold margin on sign-off's extraction.
+
+ISO_SLICE_FINAL := $(ISO_FINAL)
+ISO_SLICE_VIEWS := $(ISO_VIEWS)
+ISO_TOP_LAYOUT  := $(BUILD)/iso/nightjar_oam/layout
+ISO_TOP_FINAL  := $(ISO_TOP_LAYOUT)/results/asap7/nightjar_oam/iso
+ISO_TOP_FLOW    = $(TOP_FLOW) FLOW_VARIANT=iso WORK_HOME=$(abspath $(ISO_TOP_LAYOUT)) \
+                  SLICE_ABSTRACT=$(abspath $(ISO_SLICE_VIEWS)) ADDITIONAL_GDS=$(abspath $(ISO_SLICE_FINAL))/6_final.gds \
+                  TIMING_SDC=$(abspath $(HOLD_SDC)) IDEAL_INPUT_DRIVER=1
+
+.PHONY: iso-top views-iso
+
+$(ISO_TOP_LAYOUT)/top.key: FORCE $(HOLD_TOP_FINAL)/6_final.gds $(ISO_SLICE_VIEWS)/oam_slice.lef
+	$(call write-key,flow/top_iso.mk flow/isolate/top.tcl flow/patch/extraction.tcl flow/patch/final_spef.tcl \
+	    tools/extraction.tcl tools/patch.mk tools/tools.mk $(HOLD_SDC) constraints/nightjar_oam.sdc \
+	    $(HOLD_TOP_FINAL)/6_final.def $(ISO_SLICE_VIEWS)/oam_slice.lef $(ISO_SLICE_FINAL)/6_final.gds \
+	    $(foreach corner,$(VIEW_CORNERS),$(ISO_SLICE_VIEWS)/oam_slice_$(corner).lib),$(HOLD_MARGIN))
+
+$(ISO_TOP_FINAL)/6_1_fill.odb: $(ISO_TOP_LAYOUT)/top.key
+	$(ISO_TOP_FLOW) run RUN_SCRIPT=$(abspath flow/isolate/top.tcl) RUN_LOG_NAME_STEM=6_iso \
+	    TOP_SOURCE_DIR=$(abspath $(HOLD_TOP_FINAL)) $(HOLD_MARGIN)
+	test -f $@ -a -f $(ISO_TOP_FINAL)/6_1_fill.sdc
+
+$(ISO_TOP_FINAL)/6_final.gds: $(ISO_TOP_FINAL)/6_1_fill.odb
+	rm -f $(ISO_TOP_FINAL)/6_final.* $(ISO_TOP_FINAL)/6_1_merged.gds
+	cp $(ISO_TOP_FINAL)/6_1_fill.sdc $(ISO_TOP_FINAL)/6_final.sdc
+	$(ISO_TOP_FLOW) do-6_report do-gds
+	$(ISO_TOP_FLOW) run RUN_SCRIPT=$(abspath flow/patch/final_spef.tcl) RUN_LOG_NAME_STEM=6_iso_spef
+	test -f $@ -a -f $(ISO_TOP_FINAL)/6_final.def -a -f $(ISO_TOP_FINAL)/6_final.v -a -f $(ISO_TOP_FINAL)/6_final.spef
+
+iso-top: $(ISO_TOP_FINAL)/6_final.gds
+	@cat $(ISO_TOP_LAYOUT)/reports/asap7/nightjar_oam/iso/6_iso.rpt
+
+# Hand-off views of release 1.3, both levels
+ISO_HANDOFF_VIEWS := $(BUILD)/iso/views
+ISO_NOTE_VIEWS := Release 1.3. Every data input of the slice that drives a long wire is isolated by a buffer \
+    next to its pin, so that the views of the slice hold whatever drives them. The SPEF files and the timing views \
+    come from the layout extracted as the sign-off command extracts it, and are timed with the gate model of the \
+    sign-off timer, which takes the inputs of a gate on one signal one by one. The setup and hold tables of every \
+    input were timed again on the layout at their own index slews, and each reset is bounded with the clock latency \
+    counted.
+ISO_VIEW_SETTINGS = ECO_VIEW_RUN=1 VIEWS=$(ISO_HANDOFF_VIEWS) TOP_FINAL=$(ISO_TOP_FINAL) SLICE_FINAL=$(ISO_SLICE_FINAL) \
+                    VIEW_SLICE_ABSTRACT=$(ISO_SLICE_VIEWS) VIEW_TOP_SDC=$(HOLD_SDC) VIEW_SLICE_SPEF=$(ISO_SPEF) \
+                    VIEW_SLICE_DRIVER=$(HOLD_SLICE_DRIVER) VIEW_LATENCY_BOUNDS=1 VIEW_INPUT_TABLES=1 \
+                    JOINT_INPUTS=0 JOINT_INPUTS_HOOK=tools/joint_inputs.tcl \
+                    VIEW_NOTES='ISO_NOTE_VIEWS HOLD_NOTE_DRIVER'
+
+ifndef ECO_VIEW_RUN
+views: views-iso
+endif
+
+views-iso: iso-top
+	$(MAKE) --no-print-directory views $(ISO_VIEW_SETTINGS)
+
+# The project's own checks on release 1.3's hierarchy
+ISO_SIGNOFF       := $(BUILD)/signoff/nightjar_oam_iso
+ISO_SLICE_SIGNOFF := $(BUILD)/signoff/oam_slice_iso
+ISO_CHECKS        := $(BUILD)/iso/own_checks
+
+.PHONY: equiv-iso-top check-views-iso check-view-timing-iso check-withdrawn-views-iso check-floorplan-iso \
+        check-floorplan-iso-top flat-timing-iso check-boundary-iso check-top-ports-iso check-port-hold-iso check-vt-iso check-ir-split-iso \
+        check-xstate-iso scan-flush-iso picture-iso-final
+
+# The top's netlist is release 1.2's, so its equivalence with the patched RTL
+# stands, and is run again on the new top's netlist.
+ISO_TOP_EQUIV_DIR := $(BUILD)/iso/equivalence/nightjar_oam
+
+$(ISO_TOP_EQUIV_DIR).key: FORCE $(ISO_TOP_FINAL)/6_final.gds
+	$(call write-key,$(ISO_TOP_FINAL)/6_final.v $(ECO_TOP_SOURCES) $(EQUIV_TOP_FILES),$(TOOL_VERSIONS))
+
+$(ISO_TOP_EQUIV_DIR).pass: $(ISO_TOP_EQUIV_DIR).key
+	$(call equivalence-top,$(ECO_TOP_SOURCES),$(ISO_TOP_FINAL)/6_final.v,$(ECO_TOP_SYNTH)/stages,$(ISO_TOP_EQUIV_DIR))
+	cp $< $@
+
+equiv-iso-top: eco-tree $(ISO_TOP_EQUIV_DIR).pass
+
+check-views-iso:
+	$(MAKE) --no-print-directory check-views-cases check-views $(ISO_VIEW_SETTINGS) \
+	    CHECK_VIEWS_DIR=$(ISO_CHECKS)/views_check VIEW_CASES_DIR=$(ISO_CHECKS)/views_cases
+
+check-view-timing-iso:
+	$(MAKE) --no-print-directory check-view-timing-cases check-view-timing $(ISO_VIEW_SETTINGS) \
+	    VIEW_TIMING_DIR=$(ISO_CHECKS)/view_timing
+
+check-withdrawn-views-iso:
+	$(MAKE) --no-print-directory check-withdrawn-views $(ISO_VIEW_SETTINGS) VIEW_CASES_DIR=$(ISO_CHECKS)/views_cases
+
+check-floorplan-iso: check-floorplan-cases $(SLICE_RESULTS)/3_place.def
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level slice --platform $(PLATFORM_DIR) \
+	    --config flow/oam_slice/config.mk --start $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def \
+	    --routed $(ISO_SLICE_FINAL)/6_final.def --pending signoff/pending
+
+check-floorplan-iso-top: check-floorplan-cases
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level top --platform $(PLATFORM_DIR) \
+	    --config flow/nightjar_oam/config.mk --lef $(ISO_SLICE_VIEWS)/oam_slice.lef \
+	    --start $(TOP_RESULTS)/2_floorplan.def --placed $(ISO_TOP_FINAL)/6_final.def --pending signoff/pending
+
+flat-timing-iso:
+	$(MAKE) --no-print-directory flat-timing-cases flat-timing FLAT_TOP_OUT=$(ISO_SIGNOFF) FLAT_SLICE_OUT=$(ISO_SLICE_SIGNOFF) \
+	    FLAT_DIR=$(ISO_CHECKS)/flat FLAT_TOP_SDC=$(HOLD_SDC) FLAT_CORNERS='SS TT FF' FLAT_JOINT_INPUTS=0
+
+check-boundary-iso:
+	$(MAKE) --no-print-directory check-boundary-cases check-boundary BOUNDARY_TOP_OUT=$(ISO_SIGNOFF) \
+	    BOUNDARY_SLICE_OUT=$(ISO_SLICE_SIGNOFF) BOUNDARY_DIR=$(ISO_CHECKS)/boundary BOUNDARY_JOINT_INPUTS=0
+
+check-top-ports-iso:
+	$(MAKE) --no-print-directory check-top-ports-cases check-top-ports PORTS_TOP_OUT=$(ISO_SIGNOFF) \
+	    PORTS_SLICE_OUT=$(ISO_SLICE_SIGNOFF) PORTS_DIR=$(ISO_CHECKS)/ports
+
+check-port-hold-iso:
+	$(MAKE) --no-print-directory check-port-hold PORT_HOLD_OUT=$(ISO_SIGNOFF) PORT_HOLD_LIBS=$(ISO_SLICE_VIEWS) \
+	    PORT_HOLD_DIR=$(ISO_CHECKS)/port_hold
+
+check-vt-iso:
+	$(MAKE) --no-print-directory check-vt VT_SLICE_LAYOUT=$(ISO_SLICE_FINAL)/6_final.def VT_TOP_LAYOUT=$(ISO_TOP_FINAL)/6_final.def
+
+check-ir-split-iso:
+	$(MAKE) --no-print-directory check-ir-split IR_SLICE_REPORT=$(ISO_SLICE_SIGNOFF)/report.json \
+	    IR_TOP_REPORT=$(ISO_SIGNOFF)/report.json
+
+# Four-state after reset on the patched RTL, and with XCHECK_LEVEL=gates on
+# both levels' final netlists
+check-xstate-iso: eco-tree
+	$(MAKE) --no-print-directory check-xstate XCHECK_DIR=$(ISO_CHECKS)/xcheck XCHECK_LEVEL=$(XCHECK_LEVEL) \
+	    XCHECK_RTL='$(ECO_TOP_SOURCES) $$(XCHECK_SRAM_MODEL) $$(XCHECK_ICG_MODEL)' \
+	    XCHECK_TOP_NETLIST=$(ISO_TOP_FINAL)/6_final.v XCHECK_SLICE_NETLIST=$(ISO_SLICE_FINAL)/6_final.v
+
+scan-flush-iso:
+	$(MAKE) --no-print-directory scan-flush-cases scan-flush-slice scan-flush-top SCAN_DIR=$(ISO_CHECKS)/scan_flush \
+	    SCAN_TOP_NETLIST=$(ISO_TOP_FINAL)/6_final.v SCAN_SLICE_NETLIST=$(ISO_SLICE_FINAL)/6_final.v
+
+# The whole routed top of release 1.3, for the README
+picture-iso-final: $(ISO_TOP_FINAL)/6_final.gds
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ISO_TOP_FINAL)/6_final.def \
+	    PICTURE=runs/nightjar_oam_iso_final.png PICTURE_WIDTH=1600 LEFS='$(abspath $(ISO_SLICE_VIEWS))/oam_slice.lef' \
+	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
