@@ -32,6 +32,7 @@ help:
 	@echo 'make tech | check-withdrawn | synth-slice | synth-top | equiv-slice | test | ci | signoff-early | signoff | views | check-views | check-withdrawn-views'
 	@echo 'release 1.1: make eco-tree | eco-bench | eco-bench-frozen | synth-eco-top | patch-top | equiv-eco-top | views-eco'
 	@echo 'release 1.2: make views-slice-hold | hold-top | equiv-hold-top | views-hold | check-view-timing-hold | check-port-hold | signoff-earlier'
+	@echo 'release 1.3: make input-wires-released | isolate-slice | equiv-iso-slice | views-slice-iso | iso-top | views-iso | check-boundary-iso | check-top-ports-iso'
 
 # Stage keys
 # A key holds the hash of a stage's inputs and settings. It is rewritten only
@@ -149,14 +150,17 @@ equiv-slice-placed: $(EQUIV_DIR)/oam_slice_placed.pass
 # Sign-off
 SIGNOFF_JOBS ?= 8
 
-# Coverage is judged from RTL freeze on, so it runs with the bench. Release
-# 1.2 has release 1.1's RTL and bench, so that bench runs once, under 1.2.
+# Coverage is judged from RTL freeze on, so it runs with the bench. Releases
+# 1.2 and 1.3 have release 1.1's RTL and bench, so that bench runs once,
+# under 1.3, as does the slice's under release 1.0.
 signoff-bench:
 	signoff run signoff/oam_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
 	signoff run signoff/nightjar_oam.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
 	$(MAKE) eco-tree
 	signoff run signoff/nightjar_oam_eco.toml --only lock -j $(SIGNOFF_JOBS)
-	signoff run signoff/nightjar_oam_hold.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/nightjar_oam_hold.toml --only lock -j $(SIGNOFF_JOBS)
+	signoff run signoff/oam_slice_iso.toml --only lock,design -j $(SIGNOFF_JOBS)
+	signoff run signoff/nightjar_oam_iso.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
 
 signoff-early: $(PLACED)/oam_slice.def $(TOP_SYNTH)/nightjar_oam.v
 	signoff run signoff/oam_slice.toml --early $(PLACED)/oam_slice.def
