@@ -41,7 +41,7 @@ ECO_FLOW     = $($(ECO_FLOW_NAME)) FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(abspa
 # The flow tracks dates alone, so the ECO is redone when its scripts, the
 # level's constraints or the margins change in content.
 $(ECO_LAYOUT)/eco.key: FORCE
-	$(call write-key,flow/eco.mk $(wildcard flow/eco/*) flow/common/snapshot.tcl tools/tools.mk $(ECO_KEY_FILES),$(ECO_SETUP) $(ECO_HOLD))
+	$(call write-key,flow/eco.mk $(wildcard flow/eco/*) flow/common/eco.tcl tools/tools.mk $(ECO_KEY_FILES),$(ECO_SETUP) $(ECO_HOLD))
 
 # The script removes its old results first, so a failed run leaves none.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_LAYOUT)/eco.key

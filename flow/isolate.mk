@@ -51,7 +51,7 @@ input-wires-iso: input-wires-released $(ISO_FINAL)/6_final.gds
 
 # The ECO on the released slice
 $(ISO_LAYOUT)/iso.key: FORCE
-	$(call write-key,flow/isolate.mk flow/isolate/isolate.tcl flow/common/snapshot.tcl flow/patch/extraction.tcl \
+	$(call write-key,flow/isolate.mk flow/isolate/isolate.tcl flow/common/eco.tcl flow/patch/extraction.tcl \
 	    tools/extraction.tcl tools/patch.mk tools/tools.mk constraints/oam_slice.sdc flow/oam_slice/config.mk \
 	    $(ISO_SOURCE)/6_final.odb,$(ISO_PORTS) $(ISO_BUFFER))
 

@@ -63,7 +63,7 @@ ECO_TOP_MARGINS = ECO_SETUP_MARGIN=$(call eco_margin,flow/nightjar_oam/config.mk
                   ECO_HOLD_MARGIN=$(call eco_margin,flow/nightjar_oam/config.mk,HOLD)
 
 $(ECO_TOP_LAYOUT)/patch.key: FORCE $(ECO_TOP_TARGET)
-	$(call write-key,flow/patch.mk $(wildcard flow/patch/*) flow/common/snapshot.tcl tools/patch.mk tools/netlist_update.tcl tools/extraction.tcl \
+	$(call write-key,flow/patch.mk $(wildcard flow/patch/*) flow/common/eco.tcl tools/patch.mk tools/netlist_update.tcl tools/extraction.tcl \
 	    constraints/nightjar_oam.sdc $(ECO_TOP_TARGET) $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.sdc,$(ECO_TOP_MARGINS))
 
 $(ECO_TOP_PATCH)/6_1_fill.odb: $(ECO_TOP_LAYOUT)/patch.key $(ECO_TOP_TARGET)

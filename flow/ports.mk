@@ -52,7 +52,7 @@ HOLD_FLOW        = $(TOP_FLOW) FLOW_VARIANT=hold WORK_HOME=$(abspath $(HOLD_TOP_
 HOLD_MARGIN      = ECO_HOLD_MARGIN=$(call eco_margin,flow/nightjar_oam/config.mk,HOLD)
 
 $(HOLD_TOP_LAYOUT)/hold.key: FORCE $(ECO_TOP_FINAL)/6_final.gds $(HOLD_SLICE_VIEWS)/oam_slice.lef
-	$(call write-key,flow/ports.mk flow/ports/hold.tcl flow/common/snapshot.tcl flow/patch/extraction.tcl flow/patch/final_spef.tcl \
+	$(call write-key,flow/ports.mk flow/ports/hold.tcl flow/common/eco.tcl flow/patch/extraction.tcl flow/patch/final_spef.tcl \
 	    tools/extraction.tcl tools/patch.mk tools/tools.mk $(HOLD_SDC) constraints/nightjar_oam.sdc \
 	    $(ECO_TOP_FINAL)/6_final.odb $(HOLD_SLICE_VIEWS)/oam_slice.lef \
 	    $(foreach corner,$(VIEW_CORNERS),$(HOLD_SLICE_VIEWS)/oam_slice_$(corner).lib),$(HOLD_MARGIN))

@@ -14,7 +14,7 @@ ISO_TOP_FLOW    = $(TOP_FLOW) FLOW_VARIANT=iso WORK_HOME=$(abspath $(ISO_TOP_LAY
 .PHONY: iso-top views-iso
 
 $(ISO_TOP_LAYOUT)/top.key: FORCE $(HOLD_TOP_FINAL)/6_final.gds $(ISO_SLICE_VIEWS)/oam_slice.lef
-	$(call write-key,flow/top_iso.mk flow/isolate/top.tcl flow/patch/extraction.tcl flow/patch/final_spef.tcl \
+	$(call write-key,flow/top_iso.mk flow/isolate/top.tcl flow/common/eco.tcl flow/patch/extraction.tcl flow/patch/final_spef.tcl \
 	    tools/extraction.tcl tools/patch.mk tools/tools.mk $(HOLD_SDC) constraints/nightjar_oam.sdc \
 	    $(HOLD_TOP_FINAL)/6_final.def $(ISO_SLICE_VIEWS)/oam_slice.lef $(ISO_SLICE_FINAL)/6_final.gds \
 	    $(foreach corner,$(VIEW_CORNERS),$(ISO_SLICE_VIEWS)/oam_slice_$(corner).lib),$(HOLD_MARGIN))
@@ -62,7 +62,7 @@ ISO_CHECKS        := $(BUILD)/iso/own_checks
 
 .PHONY: equiv-iso-top check-views-iso check-view-timing-iso check-withdrawn-views-iso check-floorplan-iso \
         check-floorplan-iso-top flat-timing-iso check-boundary-iso check-top-ports-iso check-port-hold-iso check-vt-iso check-ir-split-iso \
-        check-xstate-iso scan-flush-iso picture-iso-final
+        check-xstate-iso scan-flush-iso picture-iso-final picture-iso-slice
 
 # The top's netlist is release 1.2's, so its equivalence with the patched RTL
 # stands, and is run again on the new top's netlist.
@@ -136,4 +136,10 @@ scan-flush-iso:
 picture-iso-final: $(ISO_TOP_FINAL)/6_final.gds
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ISO_TOP_FINAL)/6_final.def \
 	    PICTURE=runs/nightjar_oam_iso_final.png PICTURE_WIDTH=1600 LEFS='$(abspath $(ISO_SLICE_VIEWS))/oam_slice.lef' \
+	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl
+
+# The isolated slice, with its new buffers along the north and south edges
+picture-iso-slice: $(ISO_SLICE_FINAL)/6_final.gds
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ISO_SLICE_FINAL)/6_final.def \
+	    PICTURE=runs/oam_slice_iso_final.png PICTURE_WIDTH=900 LEFS='$(PLATFORM_DIR)/lef/fakeram7_256x32.lef' \
 	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl

@@ -1,7 +1,7 @@
 # Timing ECO on a routed level, from its final database to a new 6_1_fill
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] .. common snapshot.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 foreach name {ECO_SOURCE_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN TIMING_SDC CORNERS RCX_RULES} {
   if { ![env_var_exists_and_non_empty $name] } {

@@ -1,7 +1,7 @@
 # A buffer next to the pin of each chosen input, on a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] .. common snapshot.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 foreach name {ISO_SOURCE_DIR ISO_PORTS ISO_BUFFER TIMING_SDC CORNERS} {
   if { ![env_var_exists_and_non_empty $name] } {
@@ -14,21 +14,6 @@ set report_file $::env(REPORTS_DIR)/6_iso.rpt
 file delete -force $report_file $::env(REPORTS_DIR)/6_iso_nets.txt $::env(REPORTS_DIR)/6_iso_cells.txt \
   $::env(REPORTS_DIR)/6_iso_ports.tsv $::env(REPORTS_DIR)/6_iso_drc.rpt $::env(RESULTS_DIR)/6_1_fill.odb \
   $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Worst setup and hold of each corner
-proc worst_slacks {} {
-  set worst [dict create]
-  foreach corner $::env(CORNERS) {
-    foreach {side delay} {setup max hold min} {
-      set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
-      if { [llength $paths] == 0 } {
-        error "Isolation ECO: no $side path at corner $corner"
-      }
-      dict set worst $corner $side [get_property [lindex $paths 0] slack]
-    }
-  }
-  return $worst
-}
 
 # Worst slack from each data input, against the SDC's input budget
 proc input_slacks {} {
@@ -95,7 +80,7 @@ puts "Isolation ECO: [llength $targets] inputs to buffer, [llength $unread] unre
 # Timing before, on sign-off's extraction
 source [file join [file dirname [info script]] .. patch extraction.tcl]
 extract_corners $::env(OBJECTS_DIR)/6_iso_before.spef
-set worst_before [worst_slacks]
+set worst_before [worst_slacks {Isolation ECO}]
 set inputs_before [input_slacks]
 
 # One buffer at each pin
@@ -119,18 +104,7 @@ foreach name $targets {
     -buffer_name iso_${label}_ -net_name iso_${label}_
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if { [dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_new_cells $block $cells_before
 
 # Released cells unchanged
 set added {}
@@ -155,36 +129,11 @@ if { [llength $added] != [llength $targets] } {
 }
 
 # Route the nets whose pins changed
-set touched {}
-dict for {name pins} [net_snapshot $block] {
-  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
-    set wire [[$block findNet $name] getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    lappend touched $name
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_iso_drc.rpt -verbose 1
-
-# Markers left by the router
-# The report is empty on a clean route. Any other text that holds no marker
-# is an unknown form, and stops the run.
-set handle [open $::env(REPORTS_DIR)/6_iso_drc.rpt]
-set drc_text [read $handle]
-close $handle
-set router_markers [llength [regexp -all -inline -line {^\s*violation type} $drc_text]]
-if { $router_markers > 0 || [string trim $drc_text] ne "" } {
-  write_db $::env(OBJECTS_DIR)/6_iso_failed.odb
-  error "Isolation ECO: the router left markers ($::env(REPORTS_DIR)/6_iso_drc.rpt)"
-}
-if { ![design_is_routed] } {
-  error "Isolation ECO: the design has unrouted nets"
-}
+set touched [unroute_changed_nets $block $nets_before]
+set router_markers [route_changed_nets {Isolation ECO} $::env(REPORTS_DIR)/6_iso_drc.rpt]
 
 extract_corners $::env(OBJECTS_DIR)/6_iso_after.spef
-set worst_after [worst_slacks]
+set worst_after [worst_slacks {Isolation ECO}]
 set inputs_after [input_slacks]
 
 # Fill and supplies

@@ -1,6 +1,7 @@
 # Release 1.2's top on the isolated slices
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 foreach name {TOP_SOURCE_DIR ECO_HOLD_MARGIN TIMING_SDC CORNERS} {
   if { ![env_var_exists_and_non_empty $name] } {
@@ -32,20 +33,6 @@ proc slice_input_ends {} {
   return $ends
 }
 
-proc worst_slacks {} {
-  set worst [dict create]
-  foreach corner $::env(CORNERS) {
-    foreach {side delay} {setup max hold min} {
-      set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
-      if { [llength $paths] == 0 } {
-        error "Top on isolated slices: no $side path at corner $corner"
-      }
-      dict set worst $corner $side [get_property [lindex $paths 0] slack]
-    }
-  }
-  return $worst
-}
-
 # Release 1.2's final top, read from its DEF with the slice's abstract and
 # views of release 1.3
 source_env_var_if_exists PLATFORM_TCL
@@ -69,7 +56,7 @@ uplevel #0 [list source $::env(TIMING_SDC)]
 set_propagated_clock [all_clocks]
 extract_corners $::env(OBJECTS_DIR)/6_iso.spef
 set ends [slice_input_ends]
-set worst [worst_slacks]
+set worst [worst_slacks {Top on isolated slices}]
 
 set checked 0
 set under {}

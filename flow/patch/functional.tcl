@@ -1,7 +1,7 @@
 # Functional ECO on a routed level: the new netlist into its final database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] .. common snapshot.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 foreach name {PATCH_SOURCE_DIR PATCH_NETLIST NETLIST_UPDATE_TCL ECO_SETUP_MARGIN ECO_HOLD_MARGIN TIMING_SDC CORNERS} {
   if { ![env_var_exists_and_non_empty $name] } {
@@ -191,27 +191,8 @@ if { [llength $repairs] > 0 } {
       error "Functional ECO: repair changed or moved $name"
     }
   }
-  dict for {name pins} [net_snapshot $block] {
-    if { ![dict exists $nets_routed $name] || [dict get $nets_routed $name] ne $pins } {
-      set wire [[$block findNet $name] getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-      }
-      lappend touched $name
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_patch_drc.rpt -verbose 1
-  set handle [open $::env(REPORTS_DIR)/6_patch_drc.rpt]
-  set drc_text [read $handle]
-  close $handle
-  set router_markers [llength [regexp -all -inline -line {^\s*violation type} $drc_text]]
-  if { $router_markers > 0 || ($router_markers == 0 && [string trim $drc_text] ne "") } {
-    error "Functional ECO: the router left markers after repair ($::env(REPORTS_DIR)/6_patch_drc.rpt)"
-  }
-  if { ![design_is_routed] } {
-    error "Functional ECO: the design has unrouted nets after repair"
-  }
+  lappend touched {*}[unroute_changed_nets $block $nets_routed]
+  set router_markers [route_changed_nets {Functional ECO, after repair} $::env(REPORTS_DIR)/6_patch_drc.rpt]
   extract_corners $::env(OBJECTS_DIR)/6_patch_repaired.spef
 }
 set after [timing_summary $setup_margin $hold_margin]

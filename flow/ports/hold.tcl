@@ -1,7 +1,7 @@
 # Hold at the top's inputs with an ideal driver, on a routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] .. common snapshot.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 foreach name {HOLD_SOURCE_DIR ECO_HOLD_MARGIN TIMING_SDC CORNERS} {
   if { ![env_var_exists_and_non_empty $name] } {
@@ -29,20 +29,6 @@ proc input_hold {} {
     }
   }
   return $slacks
-}
-
-proc worst_slacks {} {
-  set worst [dict create]
-  foreach corner $::env(CORNERS) {
-    foreach {side delay} {setup max hold min} {
-      set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
-      if { [llength $paths] == 0 } {
-        error "Port hold ECO: no $side path at corner $corner"
-      }
-      dict set worst $corner $side [get_property [lindex $paths 0] slack]
-    }
-  }
-  return $worst
 }
 
 proc ports_under { slacks limit } {
@@ -75,7 +61,7 @@ uplevel #0 [list source $::env(TIMING_SDC)]
 set_propagated_clock [all_clocks]
 extract_corners $::env(OBJECTS_DIR)/6_hold_before.spef
 set slacks_before [input_hold]
-set worst_before [worst_slacks]
+set worst_before [worst_slacks {Port hold ECO}]
 set targets [ports_under $slacks_before $margin]
 puts "Port hold ECO: [llength $targets] inputs under $margin ps of hold"
 
@@ -106,18 +92,7 @@ unset_dont_touch $held_nets
 unset_dont_touch [get_cells *]
 
 # Only the new cells are placed
-set locked {}
-foreach inst [$block getInsts] {
-  if { [dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_new_cells $block $cells_before
 
 set added {}
 set cell_lines {}
@@ -136,36 +111,12 @@ dict for {name entry} $cells_before {
 }
 
 # Route the nets whose pins changed
-set touched {}
-dict for {name pins} [net_snapshot $block] {
-  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
-    set wire [[$block findNet $name] getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    lappend touched $name
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_hold_drc.rpt -verbose 1
-
-# Markers left by the router
-# The report is empty on a clean route. Any other text that holds no marker
-# is an unknown form, and stops the run.
-set handle [open $::env(REPORTS_DIR)/6_hold_drc.rpt]
-set drc_text [read $handle]
-close $handle
-set router_markers [llength [regexp -all -inline -line {^\s*violation type} $drc_text]]
-if { $router_markers > 0 || [string trim $drc_text] ne "" } {
-  error "Port hold ECO: the router left markers ($::env(REPORTS_DIR)/6_hold_drc.rpt)"
-}
-if { ![design_is_routed] } {
-  error "Port hold ECO: the design has unrouted nets"
-}
+set touched [unroute_changed_nets $block $nets_before]
+set router_markers [route_changed_nets {Port hold ECO} $::env(REPORTS_DIR)/6_hold_drc.rpt]
 
 extract_corners $::env(OBJECTS_DIR)/6_hold_after.spef
 set slacks_after [input_hold]
-set worst_after [worst_slacks]
+set worst_after [worst_slacks {Port hold ECO}]
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
