@@ -81,9 +81,18 @@ check-views-iso:
 	$(MAKE) --no-print-directory check-views-cases check-views $(ISO_VIEW_SETTINGS) \
 	    CHECK_VIEWS_DIR=$(ISO_CHECKS)/views_check VIEW_CASES_DIR=$(ISO_CHECKS)/views_cases
 
+# Release 1.2's slice views, which lump the long input wires, must fail the
+# driven point.
 check-view-timing-iso:
 	$(MAKE) --no-print-directory check-view-timing-cases check-view-timing $(ISO_VIEW_SETTINGS) \
 	    VIEW_TIMING_DIR=$(ISO_CHECKS)/view_timing
+	@if $(MAKE) --no-print-directory check-view-timing $(HOLD_VIEW_SETTINGS) JOINT_INPUTS=0 \
+	    JOINT_INPUTS_HOOK=tools/joint_inputs.tcl VIEW_LEVELS=oam_slice VIEW_CORNERS=fast VIEW_MODES=func \
+	    VIEW_TIMING_POINTS=10/20/4/driver VIEW_TIMING_DIR=$(ISO_CHECKS)/view_timing_1_2 \
+	    > $(ISO_CHECKS)/view_timing_1_2.log 2>&1; then \
+	    echo 'check-view-timing-iso: release 1.2 slice views passed the driven point'; exit 1; fi
+	@grep -h -m1 'VIEW TIMING FAIL oam_slice fast func at 10/20/4/driver: .* scan_in' $(ISO_CHECKS)/view_timing_1_2.log \
+	    || { echo 'check-view-timing-iso: release 1.2 slice views failed elsewhere'; tail -3 $(ISO_CHECKS)/view_timing_1_2.log; exit 1; }
 
 check-withdrawn-views-iso:
 	$(MAKE) --no-print-directory check-withdrawn-views $(ISO_VIEW_SETTINGS) VIEW_CASES_DIR=$(ISO_CHECKS)/views_cases
