@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from slack_tables import ParseError, flat_rows, number, signoff_rows
+
 SLICE_PIN = re.compile(r"^u_slice\d+/[^/]+$")
 IN_SLICE = re.compile(r"^(u_slice\d+)/")
 SIGNOFF_CHECKS = {("max", "setup"): "setup", ("max", "output setup"): "setup",
@@ -24,20 +26,6 @@ MODEL = {"into": ("_joint", "joint inputs", ""), "out": ("", "one by one", "_joi
 MODEL_NAME = {0: "one by one", 1: "joint inputs"}
 
 
-class ParseError(Exception):
-    pass
-
-
-def number(text, where):
-    try:
-        value = float(text)
-    except ValueError:
-        raise ParseError(f"{where}: slack '{text}' is not a number") from None
-    if value != value or abs(value) > 1e6:
-        raise ParseError(f"{where}: slack '{text}' is not a figure")
-    return value
-
-
 def keep_worst(figures, key, slack, start, endpoint=""):
     if key not in figures or slack < figures[key][0]:
         figures[key] = (slack, start, endpoint)
@@ -46,21 +34,14 @@ def keep_worst(figures, key, slack, start, endpoint=""):
 def read_signoff(path):
     """Worst slack (ps) and startpoint of every endpoint, by check."""
     figures = {}
-    with open(path) as stream:
-        for number_, line in enumerate(stream, 1):
-            if not line.startswith("slack\t"):
-                continue
-            where = f"{path} line {number_}"
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 7:
-                raise ParseError(f"{where}: {len(fields)} fields, not 7")
-            _, side, kind, _, slack, endpoint, start = fields
-            check = SIGNOFF_CHECKS.get((side, kind))
-            if check is None:
-                raise ParseError(f"{where}: unknown check '{side} {kind}'")
-            if not endpoint or not start:
-                raise ParseError(f"{where}: no endpoint or startpoint")
-            keep_worst(figures, (endpoint, check), number(slack, where) * 1000.0, start)
+    for where, fields in signoff_rows(path):
+        _, side, kind, _, slack, endpoint, start = fields
+        check = SIGNOFF_CHECKS.get((side, kind))
+        if check is None:
+            raise ParseError(f"{where}: unknown check '{side} {kind}'")
+        if not endpoint or not start:
+            raise ParseError(f"{where}: no endpoint or startpoint")
+        keep_worst(figures, (endpoint, check), number(slack, where) * 1000.0, start)
     if not figures:
         raise ParseError(f"{path}: no slack rows")
     return figures
@@ -69,19 +50,11 @@ def read_signoff(path):
 def read_flat(path):
     """Worst slack (ps) of every end of the router's session, by direction and check."""
     figures = {}
-    with open(path) as stream:
-        header = stream.readline().rstrip("\n").split("\t")
-        if header != FLAT_HEADER:
-            raise ParseError(f"{path}: header is not {' '.join(FLAT_HEADER)}")
-        for number_, line in enumerate(stream, 2):
-            where = f"{path} line {number_}"
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(FLAT_HEADER):
-                raise ParseError(f"{where}: {len(fields)} fields, not {len(FLAT_HEADER)}")
-            direction, check, end, slack, start, endpoint = fields
-            if direction not in ("into", "out") or check not in FLAT_CHECKS or not end:
-                raise ParseError(f"{where}: unknown row '{direction} {check} {end}'")
-            keep_worst(figures, (direction, end, check), number(slack, where) * 1000.0, start, endpoint)
+    for where, fields in flat_rows(path, FLAT_HEADER):
+        direction, check, end, slack, start, endpoint = fields
+        if direction not in ("into", "out") or check not in FLAT_CHECKS or not end:
+            raise ParseError(f"{where}: unknown row '{direction} {check} {end}'")
+        keep_worst(figures, (direction, end, check), number(slack, where) * 1000.0, start, endpoint)
     if not figures:
         raise ParseError(f"{path}: no rows")
     return figures

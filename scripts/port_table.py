@@ -5,24 +5,12 @@ import argparse
 import re
 import sys
 
+from slack_tables import ParseError, flat_rows, number, signoff_rows
+
 SIGNOFF_CHECKS = {("max", "output setup"): "setup", ("min", "output hold"): "hold"}
 FLAT_HEADER = ["check", "port", "slack_ns", "start"]
 CHECKS = ("setup", "hold")
 COLUMNS = ["port", "group", "setup_signoff_ps", "setup_flat_ps", "hold_signoff_ps", "hold_flat_ps", "note"]
-
-
-class ParseError(Exception):
-    pass
-
-
-def number(text, where):
-    try:
-        value = float(text)
-    except ValueError:
-        raise ParseError(f"{where}: slack '{text}' is not a number") from None
-    if value != value or abs(value) > 1e6:
-        raise ParseError(f"{where}: slack '{text}' is not a figure")
-    return value
 
 
 def keep_worst(figures, key, slack):
@@ -33,21 +21,14 @@ def keep_worst(figures, key, slack):
 def read_signoff(path):
     """Worst slack (ps) of every output port of sign-off's sta.tsv, by check."""
     figures = {}
-    with open(path) as stream:
-        for line_number, line in enumerate(stream, 1):
-            if not line.startswith("slack\t"):
-                continue
-            where = f"{path} line {line_number}"
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 7:
-                raise ParseError(f"{where}: {len(fields)} fields, not 7")
-            _, side, kind, is_port, slack, endpoint, _ = fields
-            check = SIGNOFF_CHECKS.get((side, kind))
-            if check is None:
-                continue
-            if is_port != "1" or not endpoint or "/" in endpoint:
-                raise ParseError(f"{where}: output check at '{endpoint}', which is no port")
-            keep_worst(figures, (endpoint, check), number(slack, where) * 1000.0)
+    for where, fields in signoff_rows(path):
+        _, side, kind, is_port, slack, endpoint, _ = fields
+        check = SIGNOFF_CHECKS.get((side, kind))
+        if check is None:
+            continue
+        if is_port != "1" or not endpoint or "/" in endpoint:
+            raise ParseError(f"{where}: output check at '{endpoint}', which is no port")
+        keep_worst(figures, (endpoint, check), number(slack, where) * 1000.0)
     if not figures:
         raise ParseError(f"{path}: no output port rows")
     return figures
@@ -56,19 +37,11 @@ def read_signoff(path):
 def read_flat(path):
     """Worst slack (ps) of every output port of the router's session, by check."""
     figures = {}
-    with open(path) as stream:
-        header = stream.readline().rstrip("\n").split("\t")
-        if header != FLAT_HEADER:
-            raise ParseError(f"{path}: header is not {' '.join(FLAT_HEADER)}")
-        for line_number, line in enumerate(stream, 2):
-            where = f"{path} line {line_number}"
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(FLAT_HEADER):
-                raise ParseError(f"{where}: {len(fields)} fields, not {len(FLAT_HEADER)}")
-            check, port, slack, _ = fields
-            if check not in CHECKS or not port or "/" in port:
-                raise ParseError(f"{where}: unknown row '{check} {port}'")
-            keep_worst(figures, (port, check), number(slack, where) * 1000.0)
+    for where, fields in flat_rows(path, FLAT_HEADER):
+        check, port, slack, _ = fields
+        if check not in CHECKS or not port or "/" in port:
+            raise ParseError(f"{where}: unknown row '{check} {port}'")
+        keep_worst(figures, (port, check), number(slack, where) * 1000.0)
     if not figures:
         raise ParseError(f"{path}: no rows")
     return figures
