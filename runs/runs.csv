@@ -15,3 +15,5 @@ top_feed_trial,sign-off,0.071,0.000,0.002,0,66,136161
 top_release,sign-off,0.071,0.000,0.002,0,0,136161
 eco_top,sign-off,0.071,0.000,0.011,0,0,136161
 hold_top,sign-off,0.071,0.000,0.011,0,0,136161
+iso_slice,sign-off,0.182,0.000,0.007,0,0,13600
+iso_top,sign-off,0.071,0.000,0.011,0,0,136161

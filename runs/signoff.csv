@@ -50,6 +50,23 @@ nightjar_oam_hold,setup_slack_ns,0.071127
 nightjar_oam_hold,synth_cells,10113
 nightjar_oam_hold,timed_endpoints,17382
 nightjar_oam_hold,wire_length_um,224472
+nightjar_oam_iso,bench_cmd_latency_max_cycles,4
+nightjar_oam_iso,bench_egress_cycles_per_event,6
+nightjar_oam_iso,bench_ingress_cycles_per_event,6
+nightjar_oam_iso,bench_ready_wait_max_cycles,5
+nightjar_oam_iso,cell_area_um2,2356.22
+nightjar_oam_iso,core_area_um2,134019
+nightjar_oam_iso,die_area_um2,136161
+nightjar_oam_iso,excepted_endpoints,172
+nightjar_oam_iso,exceptions,12
+nightjar_oam_iso,hold_slack_ns,0.011164
+nightjar_oam_iso,max_delays_ns,1.111
+nightjar_oam_iso,period_ns,1.111
+nightjar_oam_iso,power_mw,538.287
+nightjar_oam_iso,setup_slack_ns,0.071383
+nightjar_oam_iso,synth_cells,10113
+nightjar_oam_iso,timed_endpoints,17382
+nightjar_oam_iso,wire_length_um,224472
 oam_slice,bench_cmd_latency_max_cycles,4
 oam_slice,bench_egress_cycles_per_event,6
 oam_slice,bench_ingress_cycles_per_event,6
@@ -66,3 +83,19 @@ oam_slice,setup_slack_ns,0.18252
 oam_slice,synth_cells,6651
 oam_slice,timed_endpoints,7994
 oam_slice,wire_length_um,82580.3
+oam_slice_iso,bench_cmd_latency_max_cycles,4
+oam_slice_iso,bench_egress_cycles_per_event,6
+oam_slice_iso,bench_ingress_cycles_per_event,6
+oam_slice_iso,bench_ready_wait_max_cycles,5
+oam_slice_iso,cell_area_um2,1191.99
+oam_slice_iso,core_area_um2,13086.3
+oam_slice_iso,die_area_um2,13600.2
+oam_slice_iso,excepted_endpoints,0
+oam_slice_iso,exceptions,4
+oam_slice_iso,hold_slack_ns,0.007151
+oam_slice_iso,period_ns,1.111
+oam_slice_iso,power_mw,66.7366
+oam_slice_iso,setup_slack_ns,0.182316
+oam_slice_iso,synth_cells,6651
+oam_slice_iso,timed_endpoints,7994
+oam_slice_iso,wire_length_um,82620.1
