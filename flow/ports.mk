@@ -126,6 +126,7 @@ check-port-hold: | $(PLATFORM)
 # fail. Its final netlist and SPEF stand in for a sign-off run of its own,
 # since its SPEF is extracted as sign-off extracts.
 check-port-hold-cases:
+	@mkdir -p $(HOLD_CHECKS)
 	@if $(MAKE) --no-print-directory check-port-hold PORT_HOLD_NETLIST=$(ECO_TOP_FINAL)/6_final.v \
 	    PORT_HOLD_SPEF=$(ECO_TOP_FINAL)/6_final.spef PORT_HOLD_LIBS=$(RELEASED_SLICE_ABSTRACT) \
 	    PORT_HOLD_DIR=$(HOLD_CHECKS)/port_hold_case > $(HOLD_CHECKS)/port_hold_case.log 2>&1; then \
