@@ -545,6 +545,41 @@ latest clock arrival at the registers that it reaches, in place of the
 released bound that ignores the latency, because a Liberty view holds the
 clock tree in its arcs.
 
+Release 1.3
+-----------
+
+Release 1.3 isolates the slice's inputs at their pins (run record
+"Isolation of the slice's inputs"). A buffer (BUFx2) now sits next to the
+pin of each of the 92 read inputs of ``pkt_desc_data``, ``pkt_cwreq_data``,
+``host_req_addr``, ``host_req_wdata``, ``host_req_write`` and ``scan_in``,
+in the slice's bottom and top rows, so that the views no longer hold the
+wire behind those pins as one lumped capacitance. Every other cell of the
+slice keeps its master and place, and the top's layout is release 1.2's.
+No pin of either level moves: the sign-off command's frozen check holds the
+slice to release 1.0's ports, pin shapes, pin order, outline and placement,
+and the top to release 1.2's.
+
+Chip integration takes again, from ``iso/views`` in the build folder:
+
+* the slice's GDS, netlists, SPEF, Liberty views and SDC files, and its LEF
+  (written again from the new layout, with the same pins and blockages);
+* the top's GDS, which merges the new slice's, and its Liberty views, SPEF
+  and SDC files, written again on the new slices' views with the sign-off
+  timer's gate model.
+
+The top's LEF is release 1.2's, and its netlists hold the same cells and
+connections in another order. The Liberty views of both
+levels time within 1 ps or 1% of their netlists at the four ramp points of
+release 1.2 and at a point where each input is driven by a BUFx2 through
+the layout's wire (``make check-view-timing-iso``).
+
+The slice's input pin capacitance in the views is now 0.67 to 0.89 fF at
+the 92 buffered inputs (up to 15.5 fF in release 1.2), 0.66 to 3.57 fF at
+the other inputs that it reads, and 1.23 fF at ``clk``. The drivers and
+loads that the views assume are those of release 1.2: a BUFx2_ASAP7_75t_R
+on every slice input but the clock, stated in the slice's SDC files, no
+driver in the top's, and 4 fF on every output of both levels.
+
 Estimates
 ---------
 

@@ -278,13 +278,64 @@ fast   +0.275 ns   +0.008 ns   +0.596 ns              +0.008 ns
 The hold margin left is +7.2 ps in the slice (its own sign-off, unchanged),
 +11.2 ps at the top (sign-off, fast corner) and +8 ps in flat timing.
 
+Sign-off
+--------
+
+Both levels of release 1.3 were signed off whole with ``--record`` at
+commit 18d7610, one after the other on the same build:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 109 s
+   PASS  slack        36 of 36 items passed, 111 s
+   PASS  drc          3 of 3 items passed, 1462 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS oam_slice_iso: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   PASS  frozen       5 of 5 items passed, 246 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3345 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS nightjar_oam_iso: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+================================ ======================= =======================
+Figure                           Release 1.2             Release 1.3
+================================ ======================= =======================
+Slice setup / hold slack         +0.183 / +0.007 ns      +0.182 / +0.007 ns
+Top setup slack, slow            +0.071 ns               +0.071 ns
+Top hold slack, fast / typ /     +0.011 / +0.017 /       +0.011 / +0.017 /
+slow                             +0.027 ns               +0.027 ns
+Slice cells placed               7,761                   7,853
+Slice cells added, nets          (release 1.0)           92, 184
+rerouted
+Top cells added, nets rerouted   66, 132                 0, 0
+Static IR drop, slice / top      0.167% / 2.005%         0.178% / 2.005%
+Power, slice / top (estimate)    66.7 / 538 mW           66.7 / 538 mW
+================================ ======================= =======================
+
+The slice's static drop rises from 0.167% (release 1.0's slice, signed
+off again on the same build) to 0.178%, with the 92 buffers in the edge
+rows; both levels together stay at 2.183% of the 3% (``make
+check-ir-split-iso``).
+
+The record check had no earlier figures of these two configurations, so
+both runs wrote theirs (``runs/signoff.csv``), which the release runs in
+``make signoff`` compare against.
+
 What failed or was not checked
 ------------------------------
 
-* The figures above the sign-off section come from ``signoff run ...
-  --only`` runs (frozen, placement, goals, slack, equiv, and routing,
-  electrical and parasitics for the slice) and the own checks on them; the
-  whole runs follow.
+* The flat timing, boundary, ports and port hold figures above come from
+  sign-off runs with ``--only`` on the same layouts (frozen, placement,
+  goals, slack, equiv, and routing, electrical and parasitics for the
+  slice), whose parasitics and netlists the whole runs repeat; ``make
+  signoff`` runs those checks again on its own whole runs.
+* ``make signoff`` on a clean checkout of commit a8c26ef (101 minutes)
+  passed every step but the port hold check, whose failing case could not
+  write its log: the folder was made only by release 1.2's own checks,
+  which ``make signoff`` no longer runs. Commit 6444a58 makes it, and the
+  step then passed on the same checkout; the whole target was not run
+  again after the fix.
 * The ECO's guards against a moved, resized or removed cell, a router
   marker and an unrouted net were never seen to fail; ``make
   isolate-slice-cases`` shows the stage refusing the clock and an output.
