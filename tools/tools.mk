@@ -62,6 +62,13 @@ define equivalence
 	    tail -20 run.log; exit $$status
 endef
 
+# The checker's answer of a finished job: $(1) the job's folder. Only an
+# equivalent verdict passes.
+define equivalence-answer
+	@grep -h -m1 'Verdict: EQUIVALENT' $(1)/run.log \
+	    || { echo 'equivalence: no equivalent verdict in $(1)/run.log'; tail -3 $(1)/run.log; exit 1; }
+endef
+
 # Simulation of a unit bench
 # $(1) bench top, $(2) sources and -F lists, $(3) log, $(4) plusargs. The run
 # passes when the simulator exits 0 and the bench prints its pass line.
