@@ -107,9 +107,10 @@ $(EQUIV_DIR)/oam_slice.key: FORCE $(SLICE_SYNTH)/oam_slice.v
 
 $(EQUIV_DIR)/oam_slice.pass: $(EQUIV_DIR)/oam_slice.key
 	$(call equivalence,oam_slice,$(SLICE_SOURCES),$(SLICE_SYNTH)/oam_slice.v,$(SLICE_SYNTH)/stages,$(EQUIV_DIR)/oam_slice)
-	cp $< $@
+	@cp $< $@
 
 equiv-slice: $(EQUIV_DIR)/oam_slice.pass
+	$(call equivalence-answer,$(EQUIV_DIR)/oam_slice)
 
 # The slice through global placement
 # The layout's own make include names the target and its database.
@@ -143,9 +144,10 @@ $(EQUIV_DIR)/oam_slice_placed.key: FORCE $(PLACED)/oam_slice.def
 
 $(EQUIV_DIR)/oam_slice_placed.pass: $(EQUIV_DIR)/oam_slice_placed.key
 	$(call equivalence,oam_slice,$(SLICE_SOURCES),$(PLACED)/oam_slice.v,$(SLICE_SYNTH)/stages,$(EQUIV_DIR)/oam_slice_placed)
-	cp $< $@
+	@cp $< $@
 
 equiv-slice-placed: $(EQUIV_DIR)/oam_slice_placed.pass
+	$(call equivalence-answer,$(EQUIV_DIR)/oam_slice_placed)
 
 # Sign-off
 SIGNOFF_JOBS ?= 8
@@ -248,6 +250,7 @@ BENCH_MISSES ?= tests/cases/bench_misses.tsv
 
 bench-misses:
 	$(call simulate-misses,nightjar_oam_tb,-f tb/bench.f,$(BUILD)/misses,$(SIM_THREAD_OPTIONS),$(BENCH_MISSES))
+	@echo "bench-misses: PASS, $$(awk -F'\t' '$$1 != "" && $$1 !~ /^#/' $(BENCH_MISSES) | wc -l) runs fail on release 1.0 as listed"
 
 # The RTL is frozen: a changed file needs a manifest line with its reason.
 check-freeze:

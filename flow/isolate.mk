@@ -93,9 +93,10 @@ $(ISO_EQUIV_DIR)/oam_slice.key: FORCE $(ISO_FINAL)/6_final.gds
 
 $(ISO_EQUIV_DIR)/oam_slice.pass: $(ISO_EQUIV_DIR)/oam_slice.key
 	$(call equivalence,oam_slice,$(SLICE_SOURCES),$(ISO_FINAL)/6_final.v,$(SLICE_SYNTH)/stages,$(ISO_EQUIV_DIR)/oam_slice)
-	cp $< $@
+	@cp $< $@
 
 equiv-iso-slice: $(ISO_EQUIV_DIR)/oam_slice.pass
+	$(call equivalence-answer,$(ISO_EQUIV_DIR)/oam_slice)
 
 # The slice's abstract of release 1.3
 # The SPEF is extracted as sign-off extracts it. The LEF is written again

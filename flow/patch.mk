@@ -21,7 +21,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/tree.key
 	        || { cat $(ECO_SRC)/patch.log; exit 1; }; \
 	    if grep -q 'offset\|fuzz' $(ECO_SRC)/patch.log; then cat $(ECO_SRC)/patch.log; exit 1; fi; \
 	done
-	cp $< $@
+	@cp $< $@
 
 eco-tree: $(ECO_SRC)/applied
 
@@ -90,9 +90,10 @@ $(ECO_EQUIV_DIR).key: FORCE $(ECO_TOP_FINAL)/6_final.gds
 
 $(ECO_EQUIV_DIR).pass: $(ECO_EQUIV_DIR).key
 	$(call equivalence-top,$(ECO_TOP_SOURCES),$(ECO_TOP_FINAL)/6_final.v,$(ECO_TOP_SYNTH)/stages,$(ECO_EQUIV_DIR))
-	cp $< $@
+	@cp $< $@
 
 equiv-eco-top: $(ECO_EQUIV_DIR).pass
+	$(call equivalence-answer,$(ECO_EQUIV_DIR))
 
 # The project's own checks on the hierarchy of the ECO: the released slice
 # under the ECO's top

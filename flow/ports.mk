@@ -142,12 +142,13 @@ $(HOLD_EQUIV_DIR).key: FORCE $(HOLD_TOP_FINAL)/6_final.gds
 
 $(HOLD_EQUIV_DIR).pass: $(HOLD_EQUIV_DIR).key
 	$(call equivalence-top,$(ECO_TOP_SOURCES),$(HOLD_TOP_FINAL)/6_final.v,$(ECO_TOP_SYNTH)/stages,$(HOLD_EQUIV_DIR))
-	cp $< $@
+	@cp $< $@
 
 .PHONY: equiv-hold-top check-views-hold check-view-timing-hold check-withdrawn-views-hold check-floorplan-hold-top \
         flat-timing-hold check-top-ports-hold check-vt-hold check-ir-split-hold check-xstate-hold scan-flush-hold picture-hold-final
 
 equiv-hold-top: eco-tree $(HOLD_EQUIV_DIR).pass
+	$(call equivalence-answer,$(HOLD_EQUIV_DIR))
 
 # The project's own checks on release 1.2's hierarchy
 # Release 1.1's slice views, which state no driver, read -2.80 ps of hold at

@@ -73,19 +73,21 @@ $(ISO_TOP_EQUIV_DIR).key: FORCE $(ISO_TOP_FINAL)/6_final.gds
 
 $(ISO_TOP_EQUIV_DIR).pass: $(ISO_TOP_EQUIV_DIR).key
 	$(call equivalence-top,$(ECO_TOP_SOURCES),$(ISO_TOP_FINAL)/6_final.v,$(ECO_TOP_SYNTH)/stages,$(ISO_TOP_EQUIV_DIR))
-	cp $< $@
+	@cp $< $@
 
 equiv-iso-top: eco-tree $(ISO_TOP_EQUIV_DIR).pass
+	$(call equivalence-answer,$(ISO_TOP_EQUIV_DIR))
 
 check-views-iso:
+	@mkdir -p $(ISO_CHECKS)
 	$(MAKE) --no-print-directory check-views-cases check-views $(ISO_VIEW_SETTINGS) \
-	    CHECK_VIEWS_DIR=$(ISO_CHECKS)/views_check VIEW_CASES_DIR=$(ISO_CHECKS)/views_cases
+	    CHECK_VIEWS_DIR=$(ISO_CHECKS)/views_check VIEW_CASES_DIR=$(ISO_CHECKS)/views_cases | tee $(ISO_CHECKS)/views_check.log
+	@echo "check-views-iso: PASS, $$(grep -c '^CHECK PASS' $(ISO_CHECKS)/views_check.log) sessions read release 1.3's views back"
 
 # Release 1.2's slice views, which lump the long input wires, must fail the
-# driven point.
+# driven point before release 1.3's views are checked.
 check-view-timing-iso:
-	$(MAKE) --no-print-directory check-view-timing-cases check-view-timing $(ISO_VIEW_SETTINGS) \
-	    VIEW_TIMING_DIR=$(ISO_CHECKS)/view_timing
+	@mkdir -p $(ISO_CHECKS)
 	@if $(MAKE) --no-print-directory check-view-timing $(HOLD_VIEW_SETTINGS) JOINT_INPUTS=0 \
 	    JOINT_INPUTS_HOOK=tools/joint_inputs.tcl VIEW_LEVELS=oam_slice VIEW_CORNERS=fast VIEW_MODES=func \
 	    VIEW_TIMING_POINTS=10/20/4/driver VIEW_TIMING_DIR=$(ISO_CHECKS)/view_timing_1_2 \
@@ -93,6 +95,10 @@ check-view-timing-iso:
 	    echo 'check-view-timing-iso: release 1.2 slice views passed the driven point'; exit 1; fi
 	@grep -h -m1 'VIEW TIMING FAIL oam_slice fast func at 10/20/4/driver: .* scan_in' $(ISO_CHECKS)/view_timing_1_2.log \
 	    || { echo 'check-view-timing-iso: release 1.2 slice views failed elsewhere'; tail -3 $(ISO_CHECKS)/view_timing_1_2.log; exit 1; }
+	$(MAKE) --no-print-directory check-view-timing-cases check-view-timing $(ISO_VIEW_SETTINGS) \
+	    VIEW_TIMING_DIR=$(ISO_CHECKS)/view_timing | tee $(ISO_CHECKS)/view_timing.log
+	@echo "check-view-timing-iso: PASS, $$(grep -c '^VIEW TIMING PASS' $(ISO_CHECKS)/view_timing.log) runs on release 1.3's views" \
+	    "within the tolerance, and release 1.2's slice views fail the driven point"
 
 check-withdrawn-views-iso:
 	$(MAKE) --no-print-directory check-withdrawn-views $(ISO_VIEW_SETTINGS) VIEW_CASES_DIR=$(ISO_CHECKS)/views_cases
@@ -108,20 +114,32 @@ check-floorplan-iso-top: check-floorplan-cases
 	    --start $(TOP_RESULTS)/2_floorplan.def --placed $(ISO_TOP_FINAL)/6_final.def --pending signoff/pending
 
 flat-timing-iso:
+	@mkdir -p $(ISO_CHECKS)
 	$(MAKE) --no-print-directory flat-timing-cases flat-timing FLAT_TOP_OUT=$(ISO_SIGNOFF) FLAT_SLICE_OUT=$(ISO_SLICE_SIGNOFF) \
-	    FLAT_DIR=$(ISO_CHECKS)/flat FLAT_TOP_SDC=$(HOLD_SDC) FLAT_CORNERS='SS TT FF' FLAT_JOINT_INPUTS=0
+	    FLAT_DIR=$(ISO_CHECKS)/flat FLAT_TOP_SDC=$(HOLD_SDC) FLAT_CORNERS='SS TT FF' FLAT_JOINT_INPUTS=0 | tee $(ISO_CHECKS)/flat.log
+	@awk '/^flat timing [A-Z]*: setup slack/ {sub(/:$$/, "", $$3); sub(/,$$/, "", $$6); \
+	    corners = corners sep $$3 " " $$6 "/" $$10; sep = ", "} \
+	    END {if (corners == "") exit 1; print "flat-timing-iso: PASS, setup/hold slack in ns at " corners}' $(ISO_CHECKS)/flat.log
 
 check-boundary-iso:
+	@mkdir -p $(ISO_CHECKS)
 	$(MAKE) --no-print-directory check-boundary-cases check-boundary BOUNDARY_TOP_OUT=$(ISO_SIGNOFF) \
-	    BOUNDARY_SLICE_OUT=$(ISO_SLICE_SIGNOFF) BOUNDARY_DIR=$(ISO_CHECKS)/boundary BOUNDARY_JOINT_INPUTS=0
+	    BOUNDARY_SLICE_OUT=$(ISO_SLICE_SIGNOFF) BOUNDARY_DIR=$(ISO_CHECKS)/boundary BOUNDARY_JOINT_INPUTS=0 \
+	    | tee $(ISO_CHECKS)/boundary.log
+	@echo "check-boundary-iso: PASS, every end at the slice boundary within 2 ps at" \
+	    "$$(sed -n 's/^boundary \([A-Z]*\) func: PASS.*/\1/p' $(ISO_CHECKS)/boundary.log | paste -s -d' ')"
 
 check-top-ports-iso:
 	$(MAKE) --no-print-directory check-top-ports-cases check-top-ports PORTS_TOP_OUT=$(ISO_SIGNOFF) \
 	    PORTS_SLICE_OUT=$(ISO_SLICE_SIGNOFF) PORTS_DIR=$(ISO_CHECKS)/ports
 
 check-port-hold-iso:
+	@mkdir -p $(ISO_CHECKS)
 	$(MAKE) --no-print-directory check-port-hold PORT_HOLD_OUT=$(ISO_SIGNOFF) PORT_HOLD_LIBS=$(ISO_SLICE_VIEWS) \
-	    PORT_HOLD_DIR=$(ISO_CHECKS)/port_hold
+	    PORT_HOLD_DIR=$(ISO_CHECKS)/port_hold | tee $(ISO_CHECKS)/port_hold.log
+	@awk '/^port hold .*: PASS, / {runs++; slack = $$(NF-3); if (least == "" || slack + 0 < least + 0) {least = slack; where = $$3 " " $$4 " at " $$NF}} \
+	    END {if (runs == 0) exit 1; sub(/: at /, " at ", where); \
+	    printf "check-port-hold-iso: PASS, %d runs, least %s ps (%s)\n", runs, least, where}' $(ISO_CHECKS)/port_hold.log
 
 check-vt-iso:
 	$(MAKE) --no-print-directory check-vt VT_SLICE_LAYOUT=$(ISO_SLICE_FINAL)/6_final.def VT_TOP_LAYOUT=$(ISO_TOP_FINAL)/6_final.def
