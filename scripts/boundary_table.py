@@ -1,17 +1,17 @@
 #!/usr/bin/env python3
 """Compare the top's slack at the slice boundary between sign-off and flat timing."""
 
-import argparse
 import re
 import sys
 
-from slack_tables import ParseError, flat_rows, number, signoff_rows
+from slack_tables import (ParseError, compare_figures, figure, flat_rows, keep_worst, largest,
+                          limit_check, natural, number, parser, read_both, signoff_rows, sort_differences,
+                          write_table)
 
 SLICE_PIN = re.compile(r"^u_slice\d+/[^/]+$")
 IN_SLICE = re.compile(r"^(u_slice\d+)/")
 SIGNOFF_CHECKS = {("max", "setup"): "setup", ("max", "output setup"): "setup",
                   ("min", "hold"): "hold", ("min", "output hold"): "hold"}
-FLAT_HEADER = ["direction", "check", "end", "slack_ns", "start", "endpoint"]
 FLAT_CHECKS = ("setup", "hold", "setup_joint", "hold_joint")
 COLUMNS = ["end", "direction", "setup_signoff_ps", "setup_flat_ps", "hold_signoff_ps", "hold_flat_ps",
            "flat_model", "hold_flat_other_ps", "note"]
@@ -26,11 +26,6 @@ MODEL = {"into": ("_joint", "joint inputs", ""), "out": ("", "one by one", "_joi
 MODEL_NAME = {0: "one by one", 1: "joint inputs"}
 
 
-def keep_worst(figures, key, slack, start, endpoint=""):
-    if key not in figures or slack < figures[key][0]:
-        figures[key] = (slack, start, endpoint)
-
-
 def read_signoff(path):
     """Worst slack (ps) and startpoint of every endpoint, by check."""
     figures = {}
@@ -41,7 +36,7 @@ def read_signoff(path):
             raise ParseError(f"{where}: unknown check '{side} {kind}'")
         if not endpoint or not start:
             raise ParseError(f"{where}: no endpoint or startpoint")
-        keep_worst(figures, (endpoint, check), number(slack, where) * 1000.0, start)
+        keep_worst(figures, (endpoint, check), number(slack, where) * 1000.0, start, "")
     if not figures:
         raise ParseError(f"{path}: no slack rows")
     return figures
@@ -50,7 +45,7 @@ def read_signoff(path):
 def read_flat(path):
     """Worst slack (ps) of every end of the router's session, by direction and check."""
     figures = {}
-    for where, fields in flat_rows(path, FLAT_HEADER):
+    for where, fields in flat_rows(path):
         direction, check, end, slack, start, endpoint = fields
         if direction not in ("into", "out") or check not in FLAT_CHECKS or not end:
             raise ParseError(f"{where}: unknown row '{direction} {check} {end}'")
@@ -100,13 +95,8 @@ def compare(signoff, flat, limit, joint_inputs=None):
             theirs = flat.get((direction, end, check + suffix))
             values[f"{check}_signoff"] = ours[0] if ours else None
             values[f"{check}_flat"] = theirs[0] if theirs else None
-            if ours and theirs:
-                difference = theirs[0] - ours[0]
-                differences.append((abs(difference), end, check, ours[0], theirs[0]))
-                if abs(difference) > limit:
-                    notes.append(f"{check} differs by {difference:+.2f} ps")
-            elif ours or theirs:
-                notes.append(f"{check} only in {'sign-off' if ours else 'flat timing'}")
+            compare_figures(end, check, values[f"{check}_signoff"], values[f"{check}_flat"], limit, differences,
+                            notes)
             if direction == "into" and theirs:
                 slice_name = end.split("/")[0]
                 if not theirs[2].startswith(slice_name + "/"):
@@ -117,16 +107,8 @@ def compare(signoff, flat, limit, joint_inputs=None):
                     + [model, alternative[0] if alternative else None, "; ".join(notes)])
         if notes:
             problems.append((end, notes))
-    differences.sort(key=lambda item: (-item[0], natural(item[1]), item[2]))
+    sort_differences(differences)
     return rows, differences, problems
-
-
-def natural(text):
-    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
-
-
-def figure(value):
-    return "-" if value is None else f"{value:.3f}"
 
 
 def least(rows, column):
@@ -135,25 +117,17 @@ def least(rows, column):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--signoff", required=True, help="sign-off's sta.tsv of the corner and mode")
-    parser.add_argument("--flat", required=True, help="the router session's table of the same corner and mode")
-    parser.add_argument("--label", required=True, help="corner and mode, as in 'FF func'")
-    parser.add_argument("--table", required=True, help="the TSV to write")
-    parser.add_argument("--limit", type=float, default=2.0, help="largest difference allowed, ps")
-    parser.add_argument("--show", type=int, default=10, help="largest differences to print")
-    parser.add_argument("--problems", type=int, default=20, help="disagreeing ends to print")
-    parser.add_argument("--joint-inputs", type=int, choices=(0, 1),
-                        help="flat timing ran with this one gate model for every end")
-    options = parser.parse_args(argv)
+    options = parser(__doc__, "ends")
+    options.add_argument("--show", type=int, default=10, help="largest differences to print")
+    options.add_argument("--joint-inputs", type=int, choices=(0, 1),
+                         help="flat timing ran with this one gate model for every end")
+    options = options.parse_args(argv)
     prefix = f"boundary {options.label}"
 
-    try:
-        signoff = read_signoff(options.signoff)
-        flat = read_flat(options.flat)
-    except (OSError, ParseError) as error:
-        print(f"{prefix}: FAIL, {error}")
+    figures = read_both(prefix, read_signoff, read_flat, options)
+    if figures is None:
         return 1
+    signoff, flat = figures
     if options.joint_inputs is not None:
         others = sorted({check for (_, _, check) in flat if check.endswith("_joint")})
         if others:
@@ -164,15 +138,9 @@ def main(argv=None):
         print(f"{prefix}: FAIL, no boundary ends")
         return 1
 
-    with open(options.table, "w") as stream:
-        stream.write("\t".join(COLUMNS) + "\n")
-        for row in rows:
-            stream.write("\t".join(row[:2] + [figure(value) for value in row[2:6]] + [row[6], figure(row[7]), row[8]]) + "\n")
+    write_table(options.table, COLUMNS,
+                [row[:2] + [figure(value) for value in row[2:6]] + [row[6], figure(row[7]), row[8]] for row in rows])
 
-    largest = "none"
-    if differences:
-        size, end, check = differences[0][:3]
-        largest = f"{size:.2f} ps at {end} ({check})"
     if options.joint_inputs is None:
         joint_hold = [row[5] if row[1] == "into" else row[7] for row in rows]
         joint_least = min([value for value in joint_hold if value is not None], default=None)
@@ -180,20 +148,11 @@ def main(argv=None):
                  f"{'none' if joint_least is None else f'{joint_least:.2f} ps'}")
     else:
         model = f" ({MODEL_NAME[options.joint_inputs]} throughout)"
-    print(f"{prefix}: {len(rows)} ends, largest difference {largest}; least hold: sign-off {least(rows, 4)}, "
-          f"flat {least(rows, 5)}{model}")
+    print(f"{prefix}: {len(rows)} ends, largest difference {largest(differences)}; least hold: sign-off "
+          f"{least(rows, 4)}, flat {least(rows, 5)}{model}")
     for size, end, check, ours, theirs in differences[:options.show]:
         print(f"  {size:6.2f} ps  {check:5}  {end}  sign-off {ours:.2f} ps, flat {theirs:.2f} ps")
-
-    if problems:
-        for end, notes in problems[:options.problems]:
-            print(f"  {end}: {'; '.join(notes)}")
-        over = sum(1 for item in differences if item[0] > options.limit)
-        print(f"{prefix}: FAIL, {len(problems)} ends disagree ({over} figures differ by more than "
-              f"{options.limit:g} ps), first {problems[0][0]}: {problems[0][1][0]}")
-        return 1
-    print(f"{prefix}: PASS, every end within {options.limit:g} ps")
-    return 0
+    return limit_check(prefix, problems, differences, options, "ends", "end")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Make a copy of a top sign-off run with one slack in sta.tsv moved."""
+"""Make a copy of a top sign-off run with some slacks in sta.tsv moved."""
 
 import argparse
 import os
@@ -13,10 +13,15 @@ def main(argv=None):
     parser.add_argument("--dest", required=True, help="the case's run folder, under build/")
     parser.add_argument("--corner", default="FF")
     parser.add_argument("--mode", default="func")
-    parser.add_argument("--end", required=True, help="the endpoint whose slack moves")
-    parser.add_argument("--side", choices=("max", "min"), default="min")
-    parser.add_argument("--shift", type=float, default=5.0, help="ps added to the slack")
+    parser.add_argument("--end", action="append", required=True, help="an endpoint whose slack moves, once for each")
+    parser.add_argument("--side", action="append", choices=("max", "min"),
+                        help="max or min, once for each --end in the same order (default min)")
+    parser.add_argument("--shift", type=float, default=5.0, help="ps added to each slack")
     options = parser.parse_args(argv)
+    sides = options.side or ["min"] * len(options.end)
+    if len(sides) != len(options.end):
+        parser.error(f"{len(options.end)} ends and {len(sides)} sides")
+    moves = dict.fromkeys(zip(sides, options.end), 0)
 
     # Layout and parasitics are linked, the timing folder copied
     source = os.path.abspath(options.source)
@@ -28,21 +33,23 @@ def main(argv=None):
     source_timing = os.path.join(source, "timing", options.mode, options.corner)
     shutil.copy(os.path.join(source_timing, "effective.sdc"), timing)
 
-    moved = 0
     with open(os.path.join(source_timing, "sta.tsv")) as stream, \
             open(os.path.join(timing, "sta.tsv"), "w") as out:
         for line in stream:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "slack" and len(fields) == 7 and fields[1] == options.side and fields[5] == options.end:
+            if fields[0] == "slack" and len(fields) == 7 and (fields[1], fields[5]) in moves:
                 fields[4] = f"{float(fields[4]) + options.shift / 1000.0:.6f}"
                 line = "\t".join(fields) + "\n"
-                moved += 1
+                moves[fields[1], fields[5]] += 1
             out.write(line)
-    if moved != 1:
-        print(f"make_case: {moved} {options.side} rows for {options.end}, not 1")
-        return 1
-    print(f"make_case: {options.end} {options.side} slack moved by {options.shift:+g} ps in {timing}/sta.tsv")
-    return 0
+    status = 0
+    for (side, end), moved in moves.items():
+        if moved != 1:
+            print(f"make_case: {moved} {side} rows for {end}, not 1")
+            status = 1
+        else:
+            print(f"make_case: {end} {side} slack moved by {options.shift:+g} ps in {timing}/sta.tsv")
+    return status
 
 
 if __name__ == "__main__":
