@@ -26,7 +26,8 @@ TOP_SOURCES   := $(call design_files,design.json)
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 .PHONY: unit help tech check-withdrawn synth-slice synth-top equiv-slice equiv-slice-placed \
-        check-placed-slice check-freeze bench-misses test ci signoff-bench signoff-early signoff signoff-earlier FORCE
+        check-placed-slice check-freeze bench-misses test ci ci-test ci-layout signoff-bench signoff-bench-slice \
+        signoff-bench-top signoff-bench-releases signoff-early signoff signoff-earlier FORCE
 
 help:
 	@echo 'make tech | check-withdrawn | synth-slice | synth-top | equiv-slice | test | ci | signoff-early | signoff | views | check-views | check-withdrawn-views'
@@ -155,10 +156,15 @@ SIGNOFF_JOBS ?= 8
 # Coverage is judged from RTL freeze on, so it runs with the bench. Releases
 # 1.2 and 1.3 have release 1.1's RTL and bench, so that bench runs once,
 # under 1.3, as does the slice's under release 1.0.
-signoff-bench:
+signoff-bench: signoff-bench-slice signoff-bench-top signoff-bench-releases
+
+signoff-bench-slice:
 	signoff run signoff/oam_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
+
+signoff-bench-top:
 	signoff run signoff/nightjar_oam.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
-	$(MAKE) eco-tree
+
+signoff-bench-releases: eco-tree
 	signoff run signoff/nightjar_oam_eco.toml --only lock -j $(SIGNOFF_JOBS)
 	signoff run signoff/nightjar_oam_hold.toml --only lock -j $(SIGNOFF_JOBS)
 	signoff run signoff/oam_slice_iso.toml --only lock,design -j $(SIGNOFF_JOBS)
@@ -265,9 +271,22 @@ test: check-withdrawn check-freeze unit bench-misses eco-bench eco-bench-frozen 
 # Continuous integration
 FLOORPLAN_CHECK_TARGET ?= check-floorplan
 
-ci: signoff-bench test synth-slice synth-top
-	$(MAKE) $(SLICE_PLACE_TARGET)
-	$(MAKE) check-placed-slice equiv-slice-placed signoff-early
-	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+# The five parts share only the run-time platform and the patched tree, which
+# are made first. Each part runs its own steps one at a time, and its output
+# is printed whole when it ends.
+CI_PARTS := signoff-bench-slice signoff-bench-top signoff-bench-releases ci-test ci-layout
+
+ci:
+	$(MAKE) --no-print-directory tech eco-tree
+	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) --output-sync=recurse $(CI_PARTS)
+
+ci-test:
+	$(MAKE) --no-print-directory -j1 test
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 synth-slice synth-top
+	$(MAKE) --no-print-directory -j1 $(SLICE_PLACE_TARGET)
+	$(MAKE) --no-print-directory -j1 check-placed-slice equiv-slice-placed signoff-early
+	$(MAKE) --no-print-directory -j1 $(FLOORPLAN_CHECK_TARGET)
 
 FORCE:
