@@ -458,8 +458,10 @@ simulation checks in the ECO's whole run).
        nor the rate at which the hold drains.
      - moderate
      - The specification gives the hold (two entries, one update a
-       frame), the path below the crossing (10 cycles) and the sum, 115
-       ``clk`` or 62 ``axi_clk`` cycles.
+       frame), the path below the crossing (10 cycles) and the sum, 117
+       ``clk`` or 60 ``axi_clk`` cycles. It first gave 115 and 62, from an
+       access entering the core 4 cycles after its acceptance instead of
+       6 (R11-4).
      - ``alarm_burst_bound`` (3,000 updates at one per ``alarm_clk`` cycle
        to slice 5 with host reads and writes of slices 5, 0, 2, 4 and 6;
        longest slice access 56 ``axi_clk`` cycles) and ``alarm_rx_burst``
@@ -471,11 +473,16 @@ simulation checks in the ECO's whole run).
      - The specification now argues it: updates leave the crossing at
        least 10 ``clk`` cycles apart, a slice's hold never holds two of
        them, and an access is answered within 40 cycles of entering the
-       core, against the 64 that start the hold.
+       core, against the 64 that start the hold, so that its response
+       rises by the 50th ``clk`` edge after its acceptance.
      - Every run that keeps the framer's rate reads ``ALARM_DROPS`` and
-       every ``SLICE_STATUS.alarm_hold_overflow`` as 0 at its end. The
-       reviewer's case with the framer's scan order into one slice and
-       continuous RX reads and TX writes of it is open.
+       every ``SLICE_STATUS.alarm_hold_overflow`` as 0 at its end.
+       ``alarm_scan_slice`` runs the reviewer's case: two framer scans of
+       the 512 circuits of slice 7 at one update every 4 ``alarm_clk``
+       cycles, under back-to-back RX reads and TX writes of slice 7 close
+       to the scanned circuit. Its longest slice access took 46 ``clk``
+       edges against the 50, nothing was dropped, and it fails with
+       updates 2 ``alarm_clk`` cycles apart (``make eco-bench-cases``).
    * - R11-3
      - After a burst, an update within the rate to another slice could be
        dropped while the crossing is still held, which the specification
@@ -490,11 +497,23 @@ simulation checks in the ECO's whole run).
      - The window in which the crossing is held could not be seen at the
        ports, so ``ALARM_DROPS`` could not be predicted.
      - moderate
-     - The window is tied to the AXI handshake (the access enters the
-       core at most 4 cycles after it) and to the crossing's two entries.
-       The exact count stays unpredicted at the ports.
-     - ``alarm_burst_bound`` checks that drops were counted, not their
-       number. The number is open.
+     - The specification gives the edges of the alarm path: the
+       crossing's two entries, when an entry is passed on and freed, the
+       hold from the 71st ``clk`` edge after the acceptance to the 2nd or
+       3rd before the response, the slices' holds and the clear of
+       ``SLICE_STATUS``. It derives a burst's drops from them, between
+       the counts with each open choice taken at its earlier and at its
+       later edge. Deriving it showed that an access enters the core 6
+       cycles after its acceptance, not at most 4, so the hold begins at
+       70 cycles rather than 68.
+     - ``alarm_burst_bound`` replays the rules on its own burst and
+       requires ``ALARM_DROPS`` between the two counts: 1,331 to 1,341
+       derived and 1,341 read in ``make eco-bench``, and 1,310 to 1,316
+       derived and 1,310 read in the sign-off's bench check, whose
+       simulator draws other random values. Taking the hold from edge 71,
+       or from edge 68 as the first derivation had it, fails, and so does
+       a mutant that holds the crossing after 32 cycles (``make
+       eco-bench-cases``, ``make eco-bench-mutants``).
    * - R11-5
      - The bound of 128 ``clk`` cycles from a framer update to its stored
        status did not hold for updates delayed behind a held crossing.
@@ -540,8 +559,24 @@ simulation checks in the ECO's whole run).
      - ``SLICE_STATUS.alarm_hold_overflow`` had no rule for a drop in the
        same cycle as its clear-on-read.
      - minor
-     - The bit stays set, as the RTL of release 1.0 already does.
-     - Open: no run sets the bit in the cycle of its read.
+     - The bit stays set, as the RTL of release 1.0 already does. The
+       specification gives the edge of the read's clear, the (9 + s)th
+       after its acceptance, and the edges at which a slice's hold drops,
+       so that the ports can aim a drop at the read's cycle.
+     - ``alarm_status_clear`` aims 96 short bursts, 12 into each slice, at
+       the clear of a read, and checks 199 of its 200 reads against the
+       replay. The other one turns on the order of coincident clock edges
+       and is left unchecked. In ``make
+       eco-bench`` every slice met both frame edges that its clear can
+       reach, edges 0 and 2 after the admission cycle, 3 or 4 times each,
+       with the clear at a shared edge of ``clk`` and ``axi_clk`` in the
+       odd slices and between them in the even ones. It also had 1 to 3
+       drops in the cycle before the clear at edges 1 and 5. Edge 4 would
+       need updates at consecutive edges, which only a held crossing
+       gives, and no run reaches it. A mutant in which the clear wins
+       fails, and so do a clear taken an edge early or late and a run
+       with one burst a slice (``make eco-bench-mutants``, ``make
+       eco-bench-cases``).
    * - R11-10
      - "Accepted" and "response" were not defined for the bound, and the
        specification quoted a measured figure.

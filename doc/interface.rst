@@ -168,13 +168,13 @@ write of ``TX`` waiting in the same frame, whatever their circuits (table
 under Access to one circuit from several sources). Updates that find the
 hold full are dropped. A framer that breaks its rate could therefore hold
 such an access for as long as it goes on, so the host bridge bounds the
-wait. A slice access enters the core at most 4 ``clk`` cycles after its
-AXI request is accepted (the AR handshake for a read, the AW and W
-handshakes for a write). Once it has been in the core for 64 ``clk``
-cycles without an answer, the crossing passes no further update until the
-answer has reached the bridge. Updates that then find the crossing's two
-entries full are dropped and counted in ``ALARM_DROPS``, and updates
-already past the crossing that find the slice's hold full set
+wait. A slice access enters the core 6 ``clk`` cycles after its AXI
+request is accepted (the AR handshake for a read, the AW and W handshakes
+for a write). Once it has been in the core for 64 ``clk`` cycles without
+an answer, the crossing passes no further update until the answer has
+reached the bridge. Updates that then find the crossing's two entries
+full are dropped and counted in ``ALARM_DROPS``, and updates already past
+the crossing that find the slice's hold full set
 ``SLICE_STATUS.alarm_hold_overflow``. From an update that breaks the
 framer's rate until the host access then waiting is answered, any update
 may be dropped in this way, and the framer's next scan repairs it.
@@ -185,17 +185,85 @@ slices, so a slice's hold never holds more than one of them and a host
 access loses at most one frame to each. A slice access is then answered
 within 40 ``clk`` cycles of entering the core (9 to reach slice 7, 6 to
 its decision cycle, 6 for an update, 4 for the memory access and 9 back),
-well inside the 64.
+well inside the 64, and its response rises by the 50th ``clk`` edge after
+its acceptance.
 
-Above the rate, the hold begins at most 68 ``clk`` cycles after the
-request was accepted. The updates below the crossing then reach the
-slice within 10 cycles (its output register and the eight stages of the
-alarm pipeline), the slice's hold is left with at most two entries and
-empties within three frames, and the access is granted at the next
-decision cycle and answered as above. That is 68 + 10 + 18 + 6 + 4 + 9 =
-115 ``clk`` cycles, and with the handover to the AXI side the answer comes
-within 62 ``axi_clk`` cycles of the request, which the bound of 80 under
-Response bounds covers.
+Above the rate, the hold begins 70 ``clk`` cycles after the request was
+accepted. The updates below the crossing then reach the slice within 10
+cycles (its output register and the eight stages of the alarm pipeline),
+the slice's hold is left with at most two entries and empties within
+three frames, and the access is granted at the next decision cycle and
+answered as above. That is 70 + 10 + 18 + 6 + 4 + 9 = 117 ``clk`` cycles
+until the answer reaches the bridge. The response rises 3 or 4 ``clk``
+edges later, within 60 ``axi_clk`` cycles of the request, which the bound
+of 80 under Response bounds covers.
+
+Edges of the alarm path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Which updates are dropped follows from the edges of the two clocks. The
+rules below count edges from the one named, so that the next edge is the
+first. Where an edge of ``clk`` and one of ``alarm_clk`` fall at the same
+instant, either may act as the earlier one.
+
+====================================== ==========================================
+Step                                   Edge
+====================================== ==========================================
+an update on the framer ports takes    the next ``alarm_clk`` edge; it is dropped
+one of the crossing's two entries      there and counted in ``ALARM_DROPS`` when
+                                       the framer side sees both entries taken
+the core side passes the oldest entry  the 3rd ``clk`` edge after the entry was
+on                                     taken, or the first later edge that
+                                       passes no other entry and at which the
+                                       crossing is not held
+the framer side sees the entry free    from the 3rd ``alarm_clk`` edge after it
+                                       was passed on
+a slice access not yet answered holds  from the 71st ``clk`` edge after its
+the crossing                           acceptance to the 2nd or 3rd edge before
+                                       the one at which RVALID or BVALID rises
+an entry passed on reaches the hold    the (s + 3)th ``clk`` edge after it was
+of slice ``s``                         passed on
+the slice's hold passes its oldest     the edge that ends the 3rd cycle after
+entry on                               the admission cycle (the cycle in which
+                                       ``pkt_cwreq_ready`` is high)
+a read of ``SLICE_STATUS`` of slice    the (9 + s)th ``clk`` edge after the read
+``s`` clears ``alarm_hold_overflow``   is accepted
+====================================== ==========================================
+
+The slice's hold takes an update that reaches it unless both entries are
+taken and none is passed on at that edge. Otherwise the update is dropped
+and sets ``SLICE_STATUS.alarm_hold_overflow``. A read returns the drops
+up to the second edge before its clear. A drop at the edge just before the
+clear falls in the cycle of the read and leaves the bit set for the next
+read. For example, a read of slice 7 accepted at edge ``A`` returns the
+drops of slice 7 up to edge ``A + 14`` and clears the bit at ``A + 16``,
+and a drop at ``A + 15`` reads as 1 the next time.
+
+Take a burst of updates on consecutive ``alarm_clk`` cycles. An entry
+taken at one edge is passed on between 2 and 3 ``clk`` cycles later, and
+3 ``clk`` cycles (3.333 ns) are longer than one ``alarm_clk`` cycle
+(3.215 ns). The entry is therefore free again at the 3rd ``alarm_clk``
+edge after it was taken, or at the 4th for an update taken within
+0.118 ns after a ``clk`` edge. Because the two clocks drift past each
+other by 0.118 ns every ``alarm_clk`` cycle, about one update in 9.4 is
+taken in that window. While no access holds the crossing, at most two of
+any three consecutive updates pass, and at least two of any four. Once a
+held access has let both entries fill, every further update is dropped
+until the entries come free after the hold, 3 or 4 ``alarm_clk`` edges
+after it ends. The slice's hold meanwhile takes one update a frame, so it
+stays full and turns away the updates past that rate.
+
+The count of a burst's drops at the crossing follows from applying the
+rules to each update in turn, from an empty crossing, with the edges of
+the run and the acceptance and response of each access that held the
+crossing. Two choices stay open: the last held edge of each access, and
+the order of coincident edges. Taking every choice at its earlier edge
+gives the fewest drops, and every choice at its later edge the most, and
+``ALARM_DROPS`` must lie between the two. For the testbench's burst of
+3,000 updates to one slice with 36 held accesses (run
+``alarm_burst_bound`` after ``alarm`` and ``alarm_rx_burst``, seed 1), the
+rules give 1,331 to 1,341 drops, a little over a third of the burst, and
+``ALARM_DROPS`` reads 1,341.
 
 Sequence checking
 -----------------

@@ -16,6 +16,12 @@ ECO_CASE_LOGS     := $(BUILD)/eco/cases
 ECO_RUNS = $(shell $(PYTHON) -c 'import json, sys; \
     print(" ".join(p.replace(" ", "|") for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN))
 
+# Runs that the design file leaves out, so that the sign-off's bench check
+# keeps its twelve runs within the seconds that the file gives them. Each
+# line of the list is a run, its plusargs parted by spaces.
+ECO_MORE_RUNS_LIST ?= tests/cases/eco_more_runs.txt
+ECO_MORE_RUNS = $(shell awk '$$1 != "" && $$1 !~ /^\#/ {$$1 = $$1; gsub(/ /, "|"); print}' $(ECO_MORE_RUNS_LIST))
+
 eco_run_name = $(patsubst +test=%,%,$(firstword $(subst |, ,$(1))))
 
 # The patched tree, named from the checkout's root
@@ -31,10 +37,13 @@ $(call simulate,nightjar_oam_tb,-f $(ECO_BENCH_LIST),$(ECO_BENCH_LOGS)/$(call ec
 
 endef
 
-# Every run of the ECO's design file must print BENCH PASS.
+# Every run of the ECO's design file, and of the list beside it, must print
+# BENCH PASS.
 eco-bench: $(ECO_BENCH_LIST)
 	@test -n '$(strip $(ECO_RUNS))' || { echo '$(ECO_DESIGN) lists no bench runs'; exit 1; }
-	$(foreach run,$(ECO_RUNS),$(call eco-bench-run,$(run)))
+	@test -f $(ECO_MORE_RUNS_LIST) || { echo '$(ECO_MORE_RUNS_LIST) is missing'; exit 1; }
+	@test -n '$(strip $(ECO_MORE_RUNS))' || { echo '$(ECO_MORE_RUNS_LIST) lists no runs'; exit 1; }
+	$(foreach run,$(ECO_RUNS) $(ECO_MORE_RUNS),$(call eco-bench-run,$(run)))
 
 # Each listed run must fail on release 1.0 with its listed first failure.
 eco-bench-frozen: $(ECO_FROZEN_LIST)
