@@ -38,19 +38,20 @@ help:
 # Stage keys
 # A key holds the hash of a stage's inputs and settings. It is rewritten only
 # when that hash changes, so a stage is redone when its inputs change in
-# content, whatever their dates.
+# content, whatever their dates. Each writer takes its own temporary file,
+# because CI's parts may check one key at the same time.
 define write-key
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # Technology set-up
 $(BUILD)/tech/platform.key: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum flow/tech/make_platform.py; cd $(KIT_PLATFORM) && find . -type f -print0 | sort -z | xargs -0 sha256sum; } \
-	    | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum flow/tech/make_platform.py; cd $(KIT_PLATFORM) && find . -type f -print0 | sort -z \
+	    | xargs -0 sha256sum; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(PLATFORM): $(BUILD)/tech/platform.key
 	$(PYTHON) flow/tech/make_platform.py --source $(KIT_PLATFORM) --dest $(PLATFORM_DIR) --record $@
