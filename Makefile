@@ -17,6 +17,7 @@ PLATFORM     := $(PLATFORM_DIR)/withdrawn.txt
 
 include tools/tools.mk
 include model/model.mk
+include flow/common/eco.mk
 -include $(sort $(wildcard flow/*.mk))
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

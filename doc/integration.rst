@@ -429,7 +429,8 @@ the repository.
 View        Content
 =========== ==================================================================
 GDS         the merged layout of each level, the top's with the slices and
-            macros
+            macros, with the stream's dates cleared so that the same layout
+            always gives the same bytes
 LEF         the abstract of each level: outline, pins, obstructions and the
             supply pins (M9 at the top, M6 in the slice)
 Liberty     a timing model of each level at the slow (SS, 0.63 V, 100 C),

@@ -41,7 +41,7 @@ ECO_FLOW     = $($(ECO_FLOW_NAME)) FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(abspa
 # The flow tracks dates alone, so the ECO is redone when its scripts, the
 # level's constraints or the margins change in content.
 $(ECO_LAYOUT)/eco.key: FORCE
-	$(call write-key,flow/eco.mk $(wildcard flow/eco/*) flow/common/eco.tcl tools/tools.mk $(ECO_KEY_FILES),$(ECO_SETUP) $(ECO_HOLD))
+	$(call write-key,flow/eco.mk $(wildcard flow/eco/*) flow/common/eco.tcl scripts/gds_dates.py tools/tools.mk $(ECO_KEY_FILES),$(ECO_SETUP) $(ECO_HOLD))
 
 # The script removes its old results first, so a failed run leaves none.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_LAYOUT)/eco.key
@@ -49,11 +49,13 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc
 	    ECO_SOURCE_DIR=$(abspath $(ECO_SOURCE)) ECO_SETUP_MARGIN=$(ECO_SETUP) ECO_HOLD_MARGIN=$(ECO_HOLD)
 	test -f $@ -a -f $(ECO_RESULTS)/6_1_fill.sdc
 
-# The flow's own final report and GDS merge make the final set
+# The flow's own final report and GDS merge make the final set, the GDS with
+# its dates cleared as in flow/common/eco.mk
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds
+	$(PYTHON) scripts/gds_dates.py $@
 	test -f $@ -a -f $(ECO_RESULTS)/6_final.def -a -f $(ECO_RESULTS)/6_final.spef -a -f $(ECO_RESULTS)/6_final.v
 
 eco-level: $(ECO_RESULTS)/6_final.gds

@@ -7,7 +7,6 @@
 ISO_DIR      := $(BUILD)/iso/oam_slice
 ISO_LAYOUT   := $(ISO_DIR)/layout
 ISO_FINAL    := $(ISO_LAYOUT)/results/asap7/oam_slice/iso
-ISO_REPORTS  := $(ISO_LAYOUT)/reports/asap7/oam_slice/iso
 ISO_VIEWS    := $(ISO_DIR)/abstract
 ISO_SPEF     := $(ISO_DIR)/oam_slice.spef
 ISO_WIRES    := $(ISO_DIR)/wires
@@ -50,30 +49,22 @@ input-wires-iso: input-wires-released $(ISO_FINAL)/6_final.gds
 	$(foreach corner,$(WIRES_CORNERS),$(call input-wires,iso,$(ISO_FINAL)/6_final.odb,$(ISO_FINAL)/6_final.spef,$(corner))$(newline))
 
 # The ECO on the released slice
-$(ISO_LAYOUT)/iso.key: FORCE
-	$(call write-key,flow/isolate.mk flow/isolate/isolate.tcl flow/common/eco.tcl flow/patch/extraction.tcl \
-	    tools/extraction.tcl tools/patch.mk tools/tools.mk constraints/oam_slice.sdc flow/oam_slice/config.mk \
-	    $(ISO_SOURCE)/6_final.odb,$(ISO_PORTS) $(ISO_BUFFER))
+ISO_KEY          := $(ISO_LAYOUT)/iso.key
+ISO_KEY_FILES     = flow/isolate.mk flow/isolate/isolate.tcl flow/common/eco.tcl flow/common/eco.mk flow/patch/extraction.tcl \
+                    flow/patch/final_spef.tcl scripts/gds_dates.py tools/extraction.tcl tools/patch.mk tools/tools.mk \
+                    constraints/oam_slice.sdc flow/oam_slice/config.mk $(ISO_SOURCE)/6_final.odb
+ISO_KEY_SETTINGS  = $(ISO_PORTS) $(ISO_BUFFER)
+ISO_SCRIPT       := flow/isolate/isolate.tcl
+ISO_STEM         := 6_iso
+ISO_RUN           = ISO_SOURCE_DIR=$(abspath $(ISO_SOURCE)) ISO_PORTS='$(ISO_PORTS)' ISO_BUFFER=$(ISO_BUFFER)
 
-$(ISO_FINAL)/6_1_fill.odb: $(ISO_LAYOUT)/iso.key
-	$(ISO_FLOW) run RUN_SCRIPT=$(abspath flow/isolate/isolate.tcl) RUN_LOG_NAME_STEM=6_iso \
-	    ISO_SOURCE_DIR=$(abspath $(ISO_SOURCE)) ISO_PORTS='$(ISO_PORTS)' ISO_BUFFER=$(ISO_BUFFER)
-	test -f $@ -a -f $(ISO_FINAL)/6_1_fill.sdc
-
-# The flow's final report and GDS merge, then the final SPEF as sign-off
-# extracts it
-$(ISO_FINAL)/6_final.gds: $(ISO_FINAL)/6_1_fill.odb
-	rm -f $(ISO_FINAL)/6_final.* $(ISO_FINAL)/6_1_merged.gds
-	cp $(ISO_FINAL)/6_1_fill.sdc $(ISO_FINAL)/6_final.sdc
-	$(ISO_FLOW) do-6_report do-gds
-	$(ISO_FLOW) run RUN_SCRIPT=$(abspath flow/patch/final_spef.tcl) RUN_LOG_NAME_STEM=6_iso_spef
-	test -f $@ -a -f $(ISO_FINAL)/6_final.def -a -f $(ISO_FINAL)/6_final.v -a -f $(ISO_FINAL)/6_final.spef
-
-isolate-slice: $(ISO_FINAL)/6_final.gds
-	@cat $(ISO_REPORTS)/6_iso.rpt
+$(eval $(call eco-stage,isolate-slice,ISO))
 
 # The ECO must refuse the clock and an output before it changes anything.
+# It must also stop on each fault that a case of tests/cases/isolate puts in
+# after its edit, with the case's message.
 ISO_CASE_FLOW = $(SLICE_FLOW) FLOW_VARIANT=iso_case WORK_HOME=$(abspath $(ISO_LAYOUT))
+ISO_CASES    := tests/cases/isolate
 
 isolate-slice-cases:
 	@for port in clk pkt_desc_ready; do \
@@ -84,6 +75,21 @@ isolate-slice-cases:
 	    grep -h -m1 "Isolation ECO: $$port is not a data input" $$log \
 	        || { echo "isolate-slice-cases: $$port failed without the message ($$log)"; tail -5 $$log; exit 1; }; \
 	done
+	@rows=0; bad=0; \
+	while IFS=$$'\t' read -r hook message; do \
+	    case "$$hook" in ''|'#'*) continue;; esac; \
+	    rows=$$((rows + 1)); log=$(ISO_LAYOUT)/case_$${hook%.tcl}.log; \
+	    if $(ISO_CASE_FLOW) run RUN_SCRIPT=$(abspath flow/isolate/isolate.tcl) RUN_LOG_NAME_STEM=6_iso_case \
+	        ISO_SOURCE_DIR=$(abspath $(ISO_SOURCE)) ISO_PORTS='$(ISO_PORTS)' ISO_BUFFER=$(ISO_BUFFER) \
+	        ISO_CASE_HOOK=$(abspath $(ISO_CASES))/$$hook < /dev/null > $$log 2>&1; then \
+	        echo "isolate-slice-cases: the ECO passed with $$hook ($$log)"; bad=1; \
+	    elif ! grep -h -m1 -e "$$message" $$log; then \
+	        echo "isolate-slice-cases: $$hook failed without '$$message' ($$log)"; tail -5 $$log; bad=1; \
+	    fi; \
+	done < $(ISO_CASES)/cases.tsv; \
+	if [ $$rows -eq 0 ]; then echo "isolate-slice-cases: $(ISO_CASES)/cases.tsv lists no cases"; bad=1; fi; \
+	if [ $$bad -eq 0 ]; then echo "isolate-slice-cases: PASS, the clock and an output refused, $$rows faults stopped as listed"; fi; \
+	exit $$bad
 
 # Equivalence of the new netlist with the slice's RTL
 ISO_EQUIV_DIR := $(BUILD)/iso/equivalence

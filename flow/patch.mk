@@ -7,7 +7,7 @@ ECO_SRC     := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN  := eco/design.json
 
-.PHONY: eco-tree synth-eco-top patch-top equiv-eco-top picture-eco picture-eco-final
+.PHONY: eco-tree synth-eco-top patch-top picture-eco picture-eco-final
 
 $(ECO_SRC)/tree.key: FORCE
 	$(call write-key,$(ECO_PATCHES) $(shell find rtl tb -type f),)
@@ -53,47 +53,33 @@ $(ECO_TOP_TARGET): $(ECO_TOP_SYNTH)/nightjar_oam.v scripts/scan_target.py $(TOP_
 # The flow's final report writes its SPEF with the router's extraction, which
 # reads the clock trunks lighter than sign-off, so the SPEF of the hand-off
 # views is extracted again as sign-off reads it.
-ECO_TOP_LAYOUT := $(BUILD)/eco/nightjar_oam/layout
-ECO_TOP_PATCH  := $(ECO_TOP_LAYOUT)/results/asap7/nightjar_oam/patch
-ECO_TOP_FINAL  ?= $(ECO_TOP_PATCH)
-ECO_PATCH_FLOW  = $(TOP_FLOW) FLOW_VARIANT=patch WORK_HOME=$(abspath $(ECO_TOP_LAYOUT))
+ECO_TOP_LAYOUT  := $(BUILD)/eco/nightjar_oam/layout
+ECO_PATCH_FINAL := $(ECO_TOP_LAYOUT)/results/asap7/nightjar_oam/patch
+ECO_TOP_FINAL   ?= $(ECO_PATCH_FINAL)
+ECO_PATCH_FLOW   = $(TOP_FLOW) FLOW_VARIANT=patch WORK_HOME=$(abspath $(ECO_TOP_LAYOUT))
 
 # The timing margins of the release's own timing ECO (flow/eco.mk)
 ECO_TOP_MARGINS = ECO_SETUP_MARGIN=$(call eco_margin,flow/nightjar_oam/config.mk,SETUP) \
                   ECO_HOLD_MARGIN=$(call eco_margin,flow/nightjar_oam/config.mk,HOLD)
 
-$(ECO_TOP_LAYOUT)/patch.key: FORCE $(ECO_TOP_TARGET)
-	$(call write-key,flow/patch.mk $(wildcard flow/patch/*) flow/common/eco.tcl tools/patch.mk tools/netlist_update.tcl tools/extraction.tcl \
-	    constraints/nightjar_oam.sdc $(ECO_TOP_TARGET) $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.sdc,$(ECO_TOP_MARGINS))
+ECO_PATCH_KEY          := $(ECO_TOP_LAYOUT)/patch.key
+ECO_PATCH_KEY_DEPS      = $(ECO_TOP_TARGET)
+ECO_PATCH_KEY_FILES     = flow/patch.mk $(wildcard flow/patch/*) flow/common/eco.tcl flow/common/eco.mk scripts/gds_dates.py \
+                          tools/patch.mk tools/netlist_update.tcl tools/extraction.tcl constraints/nightjar_oam.sdc \
+                          $(ECO_TOP_TARGET) $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.sdc
+ECO_PATCH_KEY_SETTINGS  = $(ECO_TOP_MARGINS)
+ECO_PATCH_SCRIPT       := flow/patch/functional.tcl
+ECO_PATCH_STEM         := 6_patch
+ECO_PATCH_RUN           = PATCH_SOURCE_DIR=$(abspath $(TOP_FINAL)) PATCH_NETLIST=$(abspath $(ECO_TOP_TARGET)) \
+                          NETLIST_UPDATE_TCL=$(NETLIST_UPDATE_TCL) $(ECO_TOP_MARGINS)
+ECO_PATCH_RUN_DEPS      = $(ECO_TOP_TARGET)
 
-$(ECO_TOP_PATCH)/6_1_fill.odb: $(ECO_TOP_LAYOUT)/patch.key $(ECO_TOP_TARGET)
-	$(ECO_PATCH_FLOW) run RUN_SCRIPT=$(abspath flow/patch/functional.tcl) RUN_LOG_NAME_STEM=6_patch \
-	    PATCH_SOURCE_DIR=$(abspath $(TOP_FINAL)) PATCH_NETLIST=$(abspath $(ECO_TOP_TARGET)) \
-	    NETLIST_UPDATE_TCL=$(NETLIST_UPDATE_TCL) $(ECO_TOP_MARGINS)
-	test -f $@ -a -f $(ECO_TOP_PATCH)/6_1_fill.sdc
-
-$(ECO_TOP_PATCH)/6_final.gds: $(ECO_TOP_PATCH)/6_1_fill.odb
-	rm -f $(ECO_TOP_PATCH)/6_final.* $(ECO_TOP_PATCH)/6_1_merged.gds
-	cp $(ECO_TOP_PATCH)/6_1_fill.sdc $(ECO_TOP_PATCH)/6_final.sdc
-	$(ECO_PATCH_FLOW) do-6_report do-gds
-	$(ECO_PATCH_FLOW) run RUN_SCRIPT=$(abspath flow/patch/final_spef.tcl) RUN_LOG_NAME_STEM=6_patch_spef
-	test -f $@ -a -f $(ECO_TOP_PATCH)/6_final.def -a -f $(ECO_TOP_PATCH)/6_final.v -a -f $(ECO_TOP_PATCH)/6_final.spef
-
-patch-top: $(ECO_TOP_PATCH)/6_final.gds
-	@cat $(ECO_TOP_LAYOUT)/reports/asap7/nightjar_oam/patch/6_patch.rpt
+$(eval $(call eco-stage,patch-top,ECO_PATCH))
 
 # Equivalence of the ECO's final netlist with the patched RTL
 ECO_EQUIV_DIR := $(BUILD)/eco/equivalence/nightjar_oam
 
-$(ECO_EQUIV_DIR).key: FORCE $(ECO_TOP_FINAL)/6_final.gds
-	$(call write-key,$(ECO_TOP_FINAL)/6_final.v $(ECO_TOP_SOURCES) $(EQUIV_TOP_FILES),$(TOOL_VERSIONS))
-
-$(ECO_EQUIV_DIR).pass: $(ECO_EQUIV_DIR).key
-	$(call equivalence-top,$(ECO_TOP_SOURCES),$(ECO_TOP_FINAL)/6_final.v,$(ECO_TOP_SYNTH)/stages,$(ECO_EQUIV_DIR))
-	@cp $< $@
-
-equiv-eco-top: $(ECO_EQUIV_DIR).pass
-	$(call equivalence-answer,$(ECO_EQUIV_DIR))
+$(eval $(call equivalence-eco-top,equiv-eco-top,$(ECO_EQUIV_DIR),$(ECO_TOP_FINAL)))
 
 # The project's own checks on the hierarchy of the ECO: the released slice
 # under the ECO's top
@@ -101,52 +87,21 @@ ECO_SIGNOFF    := $(BUILD)/signoff/nightjar_oam_eco
 ECO_VIEWS      := $(BUILD)/eco/views
 ECO_CHECKS     := $(BUILD)/eco/own_checks
 ECO_TOP_LAYOUT_FILES = $(ECO_TOP_FINAL)/6_final.def
+ECO_VIEW_SETTINGS = ECO_VIEW_RUN=1 VIEWS=$(ECO_VIEWS) TOP_FINAL=$(ECO_TOP_FINAL)
 
-.PHONY: views-eco check-views-eco check-withdrawn-views-eco check-floorplan-eco-top flat-timing-eco \
-        check-vt-eco check-ir-split-eco check-xstate-eco scan-flush-eco
+.PHONY: check-views-eco flat-timing-eco
 
 # The ECO's hand-off views, both levels, the slice's unchanged
-ifndef ECO_VIEW_RUN
-views: views-eco
-endif
-
-views-eco: patch-top
-	$(MAKE) --no-print-directory views ECO_VIEW_RUN=1 VIEWS=$(ECO_VIEWS) TOP_FINAL=$(ECO_TOP_FINAL)
+$(eval $(call eco-views,views-eco,patch-top,ECO_VIEW_SETTINGS))
 
 check-views-eco:
-	$(MAKE) --no-print-directory check-views-cases check-views ECO_VIEW_RUN=1 VIEWS=$(ECO_VIEWS) TOP_FINAL=$(ECO_TOP_FINAL) \
+	$(MAKE) --no-print-directory check-views-cases check-views $(ECO_VIEW_SETTINGS) \
 	    CHECK_VIEWS_DIR=$(ECO_CHECKS)/views_check VIEW_CASES_DIR=$(ECO_CHECKS)/views_cases
-
-check-withdrawn-views-eco:
-	$(MAKE) --no-print-directory check-withdrawn-views ECO_VIEW_RUN=1 VIEWS=$(ECO_VIEWS) TOP_FINAL=$(ECO_TOP_FINAL) \
-	    VIEW_CASES_DIR=$(ECO_CHECKS)/views_cases
-
-# The floorplan, pins, taps, layers, SLVT and chains of the final ECO layout
-# against the release's floorplan
-check-floorplan-eco-top: check-floorplan-cases
-	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level top --platform $(PLATFORM_DIR) \
-	    --config flow/nightjar_oam/config.mk --lef $(SLICE_ABSTRACT)/oam_slice.lef \
-	    --start $(TOP_RESULTS)/2_floorplan.def --placed $(ECO_TOP_FINAL)/6_final.def --pending signoff/pending
 
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing-cases flat-timing FLAT_TOP_OUT=$(ECO_SIGNOFF) FLAT_DIR=$(ECO_CHECKS)/flat
 
-check-vt-eco:
-	$(MAKE) --no-print-directory check-vt VT_TOP_LAYOUT=$(ECO_TOP_FINAL)/6_final.def
-
-check-ir-split-eco:
-	$(MAKE) --no-print-directory check-ir-split IR_TOP_REPORT=$(ECO_SIGNOFF)/report.json
-
-# Four-state after reset on the patched RTL, and with XCHECK_LEVEL=gates on
-# the ECO's final netlist and the released slice's
-check-xstate-eco: eco-tree
-	$(MAKE) --no-print-directory check-xstate XCHECK_DIR=$(ECO_CHECKS)/xcheck \
-	    XCHECK_RTL='$(ECO_TOP_SOURCES) $$(XCHECK_SRAM_MODEL) $$(XCHECK_ICG_MODEL)' \
-	    XCHECK_TOP_NETLIST=$(ECO_TOP_FINAL)/6_final.v XCHECK_SLICE_NETLIST=$(SLICE_FINAL)/6_final.v
-
-scan-flush-eco:
-	$(MAKE) --no-print-directory scan-flush-cases scan-flush-top SCAN_DIR=$(ECO_CHECKS)/scan_flush \
-	    SCAN_TOP_NETLIST=$(ECO_TOP_FINAL)/6_final.v
+$(eval $(call eco-top-checks,eco,$(ECO_TOP_FINAL),$(SLICE_ABSTRACT),ECO_VIEW_SETTINGS,$(ECO_CHECKS),$(ECO_SIGNOFF),$(SLICE_FINAL)))
 
 # The west end of the ECO's final top, with the cells of the netlist update
 # and of repair highlighted
@@ -154,16 +109,16 @@ scan-flush-eco:
 # and the script ends it.
 ECO_PICTURE ?= runs/nightjar_oam_eco_west.png
 
-picture-eco: $(ECO_TOP_PATCH)/6_final.gds
+picture-eco: $(ECO_PATCH_FINAL)/6_final.gds
 	rm -f $(ECO_PICTURE)
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_TOP_PATCH)/6_final.def \
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_PATCH_FINAL)/6_final.def \
 	    PICTURE=$(ECO_PICTURE) PICTURE_WIDTH=720 PICTURE_AREA='0 0 45 40' LEFS='$(abspath $(SLICE_ABSTRACT))/oam_slice.lef' \
 	    PICTURE_CELLS=$(ECO_TOP_LAYOUT)/reports/asap7/nightjar_oam/patch/6_patch_cells.txt \
 	    $(PICTURE_TOOL) -gui -no_splash flow/patch/picture.tcl
 	test -f $(ECO_PICTURE)
 
 # The whole routed top of the ECO, for the README
-picture-eco-final: $(ECO_TOP_PATCH)/6_final.gds
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_TOP_PATCH)/6_final.def \
+picture-eco-final: $(ECO_PATCH_FINAL)/6_final.gds
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_PATCH_FINAL)/6_final.def \
 	    PICTURE=runs/nightjar_oam_eco_final.png PICTURE_WIDTH=1600 LEFS='$(abspath $(SLICE_ABSTRACT))/oam_slice.lef' \
 	    $(PICTURE_TOOL) -no_splash -exit flow/oam_slice/picture.tcl

@@ -11,7 +11,7 @@ HOLD_SLICE_VIEWS := $(HOLD_DIR)/oam_slice/abstract
 HOLD_SLICE_DRIVER := BUFx2_ASAP7_75t_R
 RELEASED_SLICE_ABSTRACT := $(BUILD)/oam_slice/abstract
 
-.PHONY: views-slice-hold hold-top views-hold
+.PHONY: views-slice-hold hold-top
 
 # The slice's parasitics as sign-off extracts them
 $(HOLD_DIR)/oam_slice/extract.key: FORCE $(SLICE_FINAL)/6_final.odb
@@ -47,30 +47,22 @@ views-slice-hold: $(HOLD_SLICE_VIEWS)/oam_slice.lef
 # The port hold ECO on release 1.1's final top
 HOLD_TOP_LAYOUT := $(HOLD_DIR)/nightjar_oam/layout
 HOLD_TOP_FINAL  := $(HOLD_TOP_LAYOUT)/results/asap7/nightjar_oam/hold
-HOLD_FLOW        = $(TOP_FLOW) FLOW_VARIANT=hold WORK_HOME=$(abspath $(HOLD_TOP_LAYOUT)) \
+HOLD_TOP_FLOW    = $(TOP_FLOW) FLOW_VARIANT=hold WORK_HOME=$(abspath $(HOLD_TOP_LAYOUT)) \
                    SLICE_ABSTRACT=$(abspath $(HOLD_SLICE_VIEWS)) TIMING_SDC=$(abspath $(HOLD_SDC)) IDEAL_INPUT_DRIVER=1
 HOLD_MARGIN      = ECO_HOLD_MARGIN=$(call eco_margin,flow/nightjar_oam/config.mk,HOLD)
 
-$(HOLD_TOP_LAYOUT)/hold.key: FORCE $(ECO_TOP_FINAL)/6_final.gds $(HOLD_SLICE_VIEWS)/oam_slice.lef
-	$(call write-key,flow/ports.mk flow/ports/hold.tcl flow/common/eco.tcl flow/patch/extraction.tcl flow/patch/final_spef.tcl \
-	    tools/extraction.tcl tools/patch.mk tools/tools.mk $(HOLD_SDC) constraints/nightjar_oam.sdc \
-	    $(ECO_TOP_FINAL)/6_final.odb $(HOLD_SLICE_VIEWS)/oam_slice.lef \
-	    $(foreach corner,$(VIEW_CORNERS),$(HOLD_SLICE_VIEWS)/oam_slice_$(corner).lib),$(HOLD_MARGIN))
+HOLD_TOP_KEY          := $(HOLD_TOP_LAYOUT)/hold.key
+HOLD_TOP_KEY_DEPS      = $(ECO_TOP_FINAL)/6_final.gds $(HOLD_SLICE_VIEWS)/oam_slice.lef
+HOLD_TOP_KEY_FILES     = flow/ports.mk flow/ports/hold.tcl flow/common/eco.tcl flow/common/eco.mk flow/patch/extraction.tcl \
+                         flow/patch/final_spef.tcl scripts/gds_dates.py tools/extraction.tcl tools/patch.mk tools/tools.mk \
+                         $(HOLD_SDC) constraints/nightjar_oam.sdc $(ECO_TOP_FINAL)/6_final.odb $(HOLD_SLICE_VIEWS)/oam_slice.lef \
+                         $(foreach corner,$(VIEW_CORNERS),$(HOLD_SLICE_VIEWS)/oam_slice_$(corner).lib)
+HOLD_TOP_KEY_SETTINGS  = $(HOLD_MARGIN)
+HOLD_TOP_SCRIPT       := flow/ports/hold.tcl
+HOLD_TOP_STEM         := 6_hold
+HOLD_TOP_RUN           = HOLD_SOURCE_DIR=$(abspath $(ECO_TOP_FINAL)) $(HOLD_MARGIN)
 
-$(HOLD_TOP_FINAL)/6_1_fill.odb: $(HOLD_TOP_LAYOUT)/hold.key
-	$(HOLD_FLOW) run RUN_SCRIPT=$(abspath flow/ports/hold.tcl) RUN_LOG_NAME_STEM=6_hold \
-	    HOLD_SOURCE_DIR=$(abspath $(ECO_TOP_FINAL)) $(HOLD_MARGIN)
-	test -f $@ -a -f $(HOLD_TOP_FINAL)/6_1_fill.sdc
-
-$(HOLD_TOP_FINAL)/6_final.gds: $(HOLD_TOP_FINAL)/6_1_fill.odb
-	rm -f $(HOLD_TOP_FINAL)/6_final.* $(HOLD_TOP_FINAL)/6_1_merged.gds
-	cp $(HOLD_TOP_FINAL)/6_1_fill.sdc $(HOLD_TOP_FINAL)/6_final.sdc
-	$(HOLD_FLOW) do-6_report do-gds
-	$(HOLD_FLOW) run RUN_SCRIPT=$(abspath flow/patch/final_spef.tcl) RUN_LOG_NAME_STEM=6_hold_spef
-	test -f $@ -a -f $(HOLD_TOP_FINAL)/6_final.def -a -f $(HOLD_TOP_FINAL)/6_final.v -a -f $(HOLD_TOP_FINAL)/6_final.spef
-
-hold-top: $(HOLD_TOP_FINAL)/6_final.gds
-	@cat $(HOLD_TOP_LAYOUT)/reports/asap7/nightjar_oam/hold/6_hold.rpt
+$(eval $(call eco-stage,hold-top,HOLD_TOP))
 
 # Hand-off views of release 1.2, both levels
 HOLD_VIEWS := $(HOLD_DIR)/views
@@ -85,12 +77,7 @@ HOLD_VIEW_SETTINGS = ECO_VIEW_RUN=1 VIEWS=$(HOLD_VIEWS) TOP_FINAL=$(HOLD_TOP_FIN
                      VIEW_LATENCY_BOUNDS=1 VIEW_INPUT_TABLES=1 \
                      VIEW_NOTES='HOLD_NOTE_VIEWS HOLD_NOTE_DRIVER'
 
-ifndef ECO_VIEW_RUN
-views: views-hold
-endif
-
-views-hold: hold-top
-	$(MAKE) --no-print-directory views $(HOLD_VIEW_SETTINGS)
+$(eval $(call eco-views,views-hold,hold-top,HOLD_VIEW_SETTINGS))
 
 # Hold of the top's inputs with an ideal driver, on sign-off's parasitics
 # and final netlist, at every corner and in both modes
@@ -137,18 +124,9 @@ check-port-hold-cases:
 # Equivalence of the ECO's final netlist with the patched RTL
 HOLD_EQUIV_DIR := $(HOLD_DIR)/equivalence/nightjar_oam
 
-$(HOLD_EQUIV_DIR).key: FORCE $(HOLD_TOP_FINAL)/6_final.gds
-	$(call write-key,$(HOLD_TOP_FINAL)/6_final.v $(ECO_TOP_SOURCES) $(EQUIV_TOP_FILES),$(TOOL_VERSIONS))
+$(eval $(call equivalence-eco-top,equiv-hold-top,$(HOLD_EQUIV_DIR),$(HOLD_TOP_FINAL)))
 
-$(HOLD_EQUIV_DIR).pass: $(HOLD_EQUIV_DIR).key
-	$(call equivalence-top,$(ECO_TOP_SOURCES),$(HOLD_TOP_FINAL)/6_final.v,$(ECO_TOP_SYNTH)/stages,$(HOLD_EQUIV_DIR))
-	@cp $< $@
-
-.PHONY: equiv-hold-top check-views-hold check-view-timing-hold check-withdrawn-views-hold check-floorplan-hold-top \
-        flat-timing-hold check-top-ports-hold check-vt-hold check-ir-split-hold check-xstate-hold scan-flush-hold picture-hold-final
-
-equiv-hold-top: eco-tree $(HOLD_EQUIV_DIR).pass
-	$(call equivalence-answer,$(HOLD_EQUIV_DIR))
+.PHONY: check-views-hold check-view-timing-hold check-top-ports-hold flat-timing-hold picture-hold-final
 
 # The project's own checks on release 1.2's hierarchy
 # Release 1.1's slice views, which state no driver, read -2.80 ps of hold at
@@ -167,14 +145,6 @@ check-view-timing-hold:
 	$(MAKE) --no-print-directory check-view-timing-cases check-view-timing $(HOLD_VIEW_SETTINGS) \
 	    VIEW_TIMING_DIR=$(HOLD_CHECKS)/view_timing
 
-check-withdrawn-views-hold:
-	$(MAKE) --no-print-directory check-withdrawn-views $(HOLD_VIEW_SETTINGS) VIEW_CASES_DIR=$(HOLD_CHECKS)/views_cases
-
-check-floorplan-hold-top: check-floorplan-cases
-	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level top --platform $(PLATFORM_DIR) \
-	    --config flow/nightjar_oam/config.mk --lef $(HOLD_SLICE_VIEWS)/oam_slice.lef \
-	    --start $(TOP_RESULTS)/2_floorplan.def --placed $(HOLD_TOP_FINAL)/6_final.def --pending signoff/pending
-
 check-top-ports-hold:
 	$(MAKE) --no-print-directory check-top-ports-cases check-top-ports
 
@@ -182,22 +152,7 @@ flat-timing-hold:
 	$(MAKE) --no-print-directory flat-timing-cases flat-timing FLAT_TOP_OUT=$(HOLD_SIGNOFF) FLAT_DIR=$(HOLD_CHECKS)/flat \
 	    FLAT_TOP_SDC=$(HOLD_SDC) FLAT_CORNERS='SS TT FF'
 
-check-vt-hold:
-	$(MAKE) --no-print-directory check-vt VT_TOP_LAYOUT=$(HOLD_TOP_FINAL)/6_final.def
-
-check-ir-split-hold:
-	$(MAKE) --no-print-directory check-ir-split IR_TOP_REPORT=$(HOLD_SIGNOFF)/report.json
-
-# Four-state after reset on the patched RTL, and with XCHECK_LEVEL=gates on
-# the ECO's final netlist and the released slice's
-check-xstate-hold: eco-tree
-	$(MAKE) --no-print-directory check-xstate XCHECK_DIR=$(HOLD_CHECKS)/xcheck XCHECK_LEVEL=$(XCHECK_LEVEL) \
-	    XCHECK_RTL='$(ECO_TOP_SOURCES) $$(XCHECK_SRAM_MODEL) $$(XCHECK_ICG_MODEL)' \
-	    XCHECK_TOP_NETLIST=$(HOLD_TOP_FINAL)/6_final.v XCHECK_SLICE_NETLIST=$(SLICE_FINAL)/6_final.v
-
-scan-flush-hold:
-	$(MAKE) --no-print-directory scan-flush-cases scan-flush-top SCAN_DIR=$(HOLD_CHECKS)/scan_flush \
-	    SCAN_TOP_NETLIST=$(HOLD_TOP_FINAL)/6_final.v
+$(eval $(call eco-top-checks,hold,$(HOLD_TOP_FINAL),$(HOLD_SLICE_VIEWS),HOLD_VIEW_SETTINGS,$(HOLD_CHECKS),$(HOLD_SIGNOFF),$(SLICE_FINAL)))
 
 # The whole routed top of release 1.2, for the README
 picture-hold-final: $(HOLD_TOP_FINAL)/6_final.gds

@@ -11,28 +11,20 @@ ISO_TOP_FLOW    = $(TOP_FLOW) FLOW_VARIANT=iso WORK_HOME=$(abspath $(ISO_TOP_LAY
                   SLICE_ABSTRACT=$(abspath $(ISO_SLICE_VIEWS)) ADDITIONAL_GDS=$(abspath $(ISO_SLICE_FINAL))/6_final.gds \
                   TIMING_SDC=$(abspath $(HOLD_SDC)) IDEAL_INPUT_DRIVER=1
 
-.PHONY: iso-top views-iso
+ISO_TOP_KEY          := $(ISO_TOP_LAYOUT)/top.key
+ISO_TOP_KEY_DEPS      = $(HOLD_TOP_FINAL)/6_final.gds $(ISO_SLICE_VIEWS)/oam_slice.lef
+ISO_TOP_KEY_FILES     = flow/top_iso.mk flow/isolate/top.tcl flow/common/eco.tcl flow/common/eco.mk flow/patch/extraction.tcl \
+                        flow/patch/final_spef.tcl scripts/gds_dates.py tools/extraction.tcl tools/patch.mk tools/tools.mk \
+                        $(HOLD_SDC) constraints/nightjar_oam.sdc $(HOLD_TOP_FINAL)/6_final.def $(ISO_SLICE_VIEWS)/oam_slice.lef \
+                        $(ISO_SLICE_FINAL)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(ISO_SLICE_VIEWS)/oam_slice_$(corner).lib)
+ISO_TOP_KEY_SETTINGS  = $(HOLD_MARGIN)
+ISO_TOP_SCRIPT       := flow/isolate/top.tcl
+ISO_TOP_STEM         := 6_iso
+ISO_TOP_RUN           = TOP_SOURCE_DIR=$(abspath $(HOLD_TOP_FINAL)) $(HOLD_MARGIN)
 
-$(ISO_TOP_LAYOUT)/top.key: FORCE $(HOLD_TOP_FINAL)/6_final.gds $(ISO_SLICE_VIEWS)/oam_slice.lef
-	$(call write-key,flow/top_iso.mk flow/isolate/top.tcl flow/common/eco.tcl flow/patch/extraction.tcl flow/patch/final_spef.tcl \
-	    tools/extraction.tcl tools/patch.mk tools/tools.mk $(HOLD_SDC) constraints/nightjar_oam.sdc \
-	    $(HOLD_TOP_FINAL)/6_final.def $(ISO_SLICE_VIEWS)/oam_slice.lef $(ISO_SLICE_FINAL)/6_final.gds \
-	    $(foreach corner,$(VIEW_CORNERS),$(ISO_SLICE_VIEWS)/oam_slice_$(corner).lib),$(HOLD_MARGIN))
+.PHONY: iso-top
 
-$(ISO_TOP_FINAL)/6_1_fill.odb: $(ISO_TOP_LAYOUT)/top.key
-	$(ISO_TOP_FLOW) run RUN_SCRIPT=$(abspath flow/isolate/top.tcl) RUN_LOG_NAME_STEM=6_iso \
-	    TOP_SOURCE_DIR=$(abspath $(HOLD_TOP_FINAL)) $(HOLD_MARGIN)
-	test -f $@ -a -f $(ISO_TOP_FINAL)/6_1_fill.sdc
-
-$(ISO_TOP_FINAL)/6_final.gds: $(ISO_TOP_FINAL)/6_1_fill.odb
-	rm -f $(ISO_TOP_FINAL)/6_final.* $(ISO_TOP_FINAL)/6_1_merged.gds
-	cp $(ISO_TOP_FINAL)/6_1_fill.sdc $(ISO_TOP_FINAL)/6_final.sdc
-	$(ISO_TOP_FLOW) do-6_report do-gds
-	$(ISO_TOP_FLOW) run RUN_SCRIPT=$(abspath flow/patch/final_spef.tcl) RUN_LOG_NAME_STEM=6_iso_spef
-	test -f $@ -a -f $(ISO_TOP_FINAL)/6_final.def -a -f $(ISO_TOP_FINAL)/6_final.v -a -f $(ISO_TOP_FINAL)/6_final.spef
-
-iso-top: $(ISO_TOP_FINAL)/6_final.gds
-	@cat $(ISO_TOP_LAYOUT)/reports/asap7/nightjar_oam/iso/6_iso.rpt
+$(eval $(call eco-stage,iso-top,ISO_TOP))
 
 # Hand-off views of release 1.3, both levels
 ISO_HANDOFF_VIEWS := $(BUILD)/iso/views
@@ -48,35 +40,21 @@ ISO_VIEW_SETTINGS = ECO_VIEW_RUN=1 VIEWS=$(ISO_HANDOFF_VIEWS) TOP_FINAL=$(ISO_TO
                     JOINT_INPUTS=0 JOINT_INPUTS_HOOK=tools/joint_inputs.tcl \
                     VIEW_NOTES='ISO_NOTE_VIEWS HOLD_NOTE_DRIVER'
 
-ifndef ECO_VIEW_RUN
-views: views-iso
-endif
-
-views-iso: iso-top
-	$(MAKE) --no-print-directory views $(ISO_VIEW_SETTINGS)
+$(eval $(call eco-views,views-iso,iso-top,ISO_VIEW_SETTINGS))
 
 # The project's own checks on release 1.3's hierarchy
 ISO_SIGNOFF       := $(BUILD)/signoff/nightjar_oam_iso
 ISO_SLICE_SIGNOFF := $(BUILD)/signoff/oam_slice_iso
 ISO_CHECKS        := $(BUILD)/iso/own_checks
 
-.PHONY: equiv-iso-top check-views-iso check-view-timing-iso check-withdrawn-views-iso check-floorplan-iso \
-        check-floorplan-iso-top flat-timing-iso check-boundary-iso check-top-ports-iso check-port-hold-iso check-vt-iso check-ir-split-iso \
-        check-xstate-iso scan-flush-iso picture-iso-final picture-iso-slice
+.PHONY: check-views-iso check-view-timing-iso check-floorplan-iso flat-timing-iso check-boundary-iso check-top-ports-iso \
+        check-port-hold-iso picture-iso-final picture-iso-slice
 
 # The top's netlist is release 1.2's, so its equivalence with the patched RTL
 # stands, and is run again on the new top's netlist.
 ISO_TOP_EQUIV_DIR := $(BUILD)/iso/equivalence/nightjar_oam
 
-$(ISO_TOP_EQUIV_DIR).key: FORCE $(ISO_TOP_FINAL)/6_final.gds
-	$(call write-key,$(ISO_TOP_FINAL)/6_final.v $(ECO_TOP_SOURCES) $(EQUIV_TOP_FILES),$(TOOL_VERSIONS))
-
-$(ISO_TOP_EQUIV_DIR).pass: $(ISO_TOP_EQUIV_DIR).key
-	$(call equivalence-top,$(ECO_TOP_SOURCES),$(ISO_TOP_FINAL)/6_final.v,$(ECO_TOP_SYNTH)/stages,$(ISO_TOP_EQUIV_DIR))
-	@cp $< $@
-
-equiv-iso-top: eco-tree $(ISO_TOP_EQUIV_DIR).pass
-	$(call equivalence-answer,$(ISO_TOP_EQUIV_DIR))
+$(eval $(call equivalence-eco-top,equiv-iso-top,$(ISO_TOP_EQUIV_DIR),$(ISO_TOP_FINAL)))
 
 check-views-iso:
 	@mkdir -p $(ISO_CHECKS)
@@ -100,18 +78,10 @@ check-view-timing-iso:
 	@echo "check-view-timing-iso: PASS, $$(grep -c '^VIEW TIMING PASS' $(ISO_CHECKS)/view_timing.log) runs on release 1.3's views" \
 	    "within the tolerance, and release 1.2's slice views fail the driven point"
 
-check-withdrawn-views-iso:
-	$(MAKE) --no-print-directory check-withdrawn-views $(ISO_VIEW_SETTINGS) VIEW_CASES_DIR=$(ISO_CHECKS)/views_cases
-
 check-floorplan-iso: check-floorplan-cases $(SLICE_RESULTS)/3_place.def
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level slice --platform $(PLATFORM_DIR) \
 	    --config flow/oam_slice/config.mk --start $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def \
 	    --routed $(ISO_SLICE_FINAL)/6_final.def --pending signoff/pending
-
-check-floorplan-iso-top: check-floorplan-cases
-	$(LAYOUT_PYTHON) scripts/check_floorplan.py --level top --platform $(PLATFORM_DIR) \
-	    --config flow/nightjar_oam/config.mk --lef $(ISO_SLICE_VIEWS)/oam_slice.lef \
-	    --start $(TOP_RESULTS)/2_floorplan.def --placed $(ISO_TOP_FINAL)/6_final.def --pending signoff/pending
 
 flat-timing-iso:
 	@mkdir -p $(ISO_CHECKS)
@@ -141,23 +111,7 @@ check-port-hold-iso:
 	    END {if (runs == 0) exit 1; sub(/: at /, " at ", where); \
 	    printf "check-port-hold-iso: PASS, %d runs, least %s ps (%s)\n", runs, least, where}' $(ISO_CHECKS)/port_hold.log
 
-check-vt-iso:
-	$(MAKE) --no-print-directory check-vt VT_SLICE_LAYOUT=$(ISO_SLICE_FINAL)/6_final.def VT_TOP_LAYOUT=$(ISO_TOP_FINAL)/6_final.def
-
-check-ir-split-iso:
-	$(MAKE) --no-print-directory check-ir-split IR_SLICE_REPORT=$(ISO_SLICE_SIGNOFF)/report.json \
-	    IR_TOP_REPORT=$(ISO_SIGNOFF)/report.json
-
-# Four-state after reset on the patched RTL, and with XCHECK_LEVEL=gates on
-# both levels' final netlists
-check-xstate-iso: eco-tree
-	$(MAKE) --no-print-directory check-xstate XCHECK_DIR=$(ISO_CHECKS)/xcheck XCHECK_LEVEL=$(XCHECK_LEVEL) \
-	    XCHECK_RTL='$(ECO_TOP_SOURCES) $$(XCHECK_SRAM_MODEL) $$(XCHECK_ICG_MODEL)' \
-	    XCHECK_TOP_NETLIST=$(ISO_TOP_FINAL)/6_final.v XCHECK_SLICE_NETLIST=$(ISO_SLICE_FINAL)/6_final.v
-
-scan-flush-iso:
-	$(MAKE) --no-print-directory scan-flush-cases scan-flush-slice scan-flush-top SCAN_DIR=$(ISO_CHECKS)/scan_flush \
-	    SCAN_TOP_NETLIST=$(ISO_TOP_FINAL)/6_final.v SCAN_SLICE_NETLIST=$(ISO_SLICE_FINAL)/6_final.v
+$(eval $(call eco-top-checks,iso,$(ISO_TOP_FINAL),$(ISO_SLICE_VIEWS),ISO_VIEW_SETTINGS,$(ISO_CHECKS),$(ISO_SIGNOFF),$(ISO_SLICE_FINAL),$(ISO_SLICE_SIGNOFF)))
 
 # The whole routed top of release 1.3, for the README
 picture-iso-final: $(ISO_TOP_FINAL)/6_final.gds

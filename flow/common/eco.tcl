@@ -34,6 +34,15 @@ proc net_snapshot { block } {
 
 # Steps that every ECO stage shares
 
+# Stop on the first named variable that the environment lacks or leaves empty
+proc require_env { label names } {
+  foreach name $names {
+    if { ![env_var_exists_and_non_empty $name] } {
+      error "$label: $name is not set"
+    }
+  }
+}
+
 # Worst setup and hold slack of each corner
 proc worst_slacks { label } {
   set worst [dict create]
@@ -63,6 +72,30 @@ proc place_new_cells { block cells_before } {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+
+# Stop on a cell of the first snapshot that the second has moved, resized or
+# lost, and return the cells that the second adds
+proc released_cells_kept { label cells_before cells_after } {
+  dict for {name entry} $cells_before {
+    if { ![dict exists $cells_after $name] } {
+      error "$label: released cell $name was removed"
+    }
+    set now [dict get $cells_after $name]
+    if { [lindex $now 0] ne [lindex $entry 0] } {
+      error "$label: released cell $name was resized from [lindex $entry 0] to [lindex $now 0]"
+    }
+    if { $now ne $entry } {
+      error "$label: released cell $name was moved from [lrange $entry 1 end] to [lrange $now 1 end]"
+    }
+  }
+  set added {}
+  foreach name [dict keys $cells_after] {
+    if { ![dict exists $cells_before $name] } {
+      lappend added $name
+    }
+  }
+  return $added
 }
 
 # Destroy the wires of every net whose pins changed since the snapshot, and

@@ -3,11 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco.tcl]
 
-foreach name {ECO_SOURCE_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN TIMING_SDC CORNERS RCX_RULES} {
-  if { ![env_var_exists_and_non_empty $name] } {
-    error "ECO: $name is not set"
-  }
-}
+require_env ECO {ECO_SOURCE_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN TIMING_SDC CORNERS RCX_RULES}
 set source_dir $::env(ECO_SOURCE_DIR)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)

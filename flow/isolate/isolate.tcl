@@ -3,11 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco.tcl]
 
-foreach name {ISO_SOURCE_DIR ISO_PORTS ISO_BUFFER TIMING_SDC CORNERS} {
-  if { ![env_var_exists_and_non_empty $name] } {
-    error "Isolation ECO: $name is not set"
-  }
-}
+require_env {Isolation ECO} {ISO_SOURCE_DIR ISO_PORTS ISO_BUFFER TIMING_SDC CORNERS}
 set source_dir $::env(ISO_SOURCE_DIR)
 set buffer_cell $::env(ISO_BUFFER)
 set report_file $::env(REPORTS_DIR)/6_iso.rpt
@@ -106,23 +102,16 @@ foreach name $targets {
 
 place_new_cells $block $cells_before
 
+# A fault of make isolate-slice-cases, which only those cases set
+source_env_var_if_exists ISO_CASE_HOOK
+
 # Released cells unchanged
-set added {}
-set cell_lines {}
 set cells_after [cell_snapshot $block 1]
-dict for {name entry} $cells_after {
-  if { ![dict exists $cells_before $name] } {
-    lappend added $name
-    lassign $entry master x y
-    lappend cell_lines [format "%s\t%s\t%.3f\t%.3f" $name $master [expr { double($x) / $units }] [expr { double($y) / $units }]]
-  } elseif { [dict get $cells_before $name] ne $entry } {
-    error "Isolation ECO: $name changed from [dict get $cells_before $name] to $entry"
-  }
-}
-dict for {name entry} $cells_before {
-  if { ![dict exists $cells_after $name] } {
-    error "Isolation ECO: $name was removed"
-  }
+set added [released_cells_kept {Isolation ECO} $cells_before $cells_after]
+set cell_lines {}
+foreach name $added {
+  lassign [dict get $cells_after $name] master x y
+  lappend cell_lines [format "%s\t%s\t%.3f\t%.3f" $name $master [expr { double($x) / $units }] [expr { double($y) / $units }]]
 }
 if { [llength $added] != [llength $targets] } {
   error "Isolation ECO: [llength $added] cells added for [llength $targets] inputs"

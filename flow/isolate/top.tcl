@@ -3,11 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco.tcl]
 
-foreach name {TOP_SOURCE_DIR ECO_HOLD_MARGIN TIMING_SDC CORNERS} {
-  if { ![env_var_exists_and_non_empty $name] } {
-    error "Top on isolated slices: $name is not set"
-  }
-}
+require_env {Top on isolated slices} {TOP_SOURCE_DIR ECO_HOLD_MARGIN TIMING_SDC CORNERS}
 set source_dir $::env(TOP_SOURCE_DIR)
 set margin $::env(ECO_HOLD_MARGIN)
 set report_file $::env(REPORTS_DIR)/6_iso.rpt

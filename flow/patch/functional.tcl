@@ -3,11 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco.tcl]
 
-foreach name {PATCH_SOURCE_DIR PATCH_NETLIST NETLIST_UPDATE_TCL ECO_SETUP_MARGIN ECO_HOLD_MARGIN TIMING_SDC CORNERS} {
-  if { ![env_var_exists_and_non_empty $name] } {
-    error "Functional ECO: $name is not set"
-  }
-}
+require_env {Functional ECO} {PATCH_SOURCE_DIR PATCH_NETLIST NETLIST_UPDATE_TCL ECO_SETUP_MARGIN ECO_HOLD_MARGIN TIMING_SDC CORNERS}
 set source_dir $::env(PATCH_SOURCE_DIR)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -158,7 +154,7 @@ puts "Functional ECO: repairs needed: [expr { [llength $repairs] ? $repairs : {n
 # change are routed again.
 set repaired {}
 if { [llength $repairs] > 0 } {
-  set cells_routed [cell_snapshot $block 1]
+  set cells_routed [cell_snapshot $block]
   set nets_routed [net_snapshot $block]
   global_route -start_incremental
   set kept [get_cells *]
@@ -169,27 +165,12 @@ if { [llength $repairs] > 0 } {
     repair_timing -$side -${side}_margin $margin -skip_pin_swap -skip_gate_cloning -skip_cell_moves -verbose {*}$options
   }
   unset_dont_touch $kept
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [dict exists $cells_routed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set new_cells {}
-  dict for {name entry} [cell_snapshot $block 1] {
-    if { ![dict exists $cells_routed $name] } {
-      lappend new_cells $name
-      lappend repaired [lindex $entry 0]
-      lappend cell_lines "added by repair $name [lindex $entry 0] at [lrange $entry 1 2]"
-    } elseif { [lrange [dict get $cells_routed $name] 0 3] ne [lrange $entry 0 3] } {
-      error "Functional ECO: repair changed or moved $name"
-    }
+  place_new_cells $block $cells_routed
+  set cells_repaired [cell_snapshot $block]
+  foreach name [released_cells_kept {Functional ECO} $cells_routed $cells_repaired] {
+    set entry [dict get $cells_repaired $name]
+    lappend repaired [lindex $entry 0]
+    lappend cell_lines "added by repair $name [lindex $entry 0] at [lrange $entry 1 2]"
   }
   lappend touched {*}[unroute_changed_nets $block $nets_routed]
   set router_markers [route_changed_nets {Functional ECO, after repair} $::env(REPORTS_DIR)/6_patch_drc.rpt]

@@ -3,11 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco.tcl]
 
-foreach name {HOLD_SOURCE_DIR ECO_HOLD_MARGIN TIMING_SDC CORNERS} {
-  if { ![env_var_exists_and_non_empty $name] } {
-    error "Port hold ECO: $name is not set"
-  }
-}
+require_env {Port hold ECO} {HOLD_SOURCE_DIR ECO_HOLD_MARGIN TIMING_SDC CORNERS}
 set source_dir $::env(HOLD_SOURCE_DIR)
 set margin $::env(ECO_HOLD_MARGIN)
 set report_file $::env(REPORTS_DIR)/6_hold.rpt
@@ -94,20 +90,12 @@ unset_dont_touch [get_cells *]
 # Only the new cells are placed
 place_new_cells $block $cells_before
 
-set added {}
+set cells_after [cell_snapshot $block]
+set added [released_cells_kept {Port hold ECO} $cells_before $cells_after]
 set cell_lines {}
-dict for {name entry} [cell_snapshot $block] {
-  if { ![dict exists $cells_before $name] } {
-    lappend added [lindex $entry 0]
-    lappend cell_lines "added $name [lindex $entry 0] at [lrange $entry 1 2]"
-  } elseif { [dict get $cells_before $name] ne $entry } {
-    error "Port hold ECO: repair changed or moved $name"
-  }
-}
-dict for {name entry} $cells_before {
-  if { [$block findInst $name] eq "NULL" } {
-    error "Port hold ECO: repair removed $name"
-  }
+foreach name $added {
+  set entry [dict get $cells_after $name]
+  lappend cell_lines "added $name [lindex $entry 0] at [lrange $entry 1 2]"
 }
 
 # Route the nets whose pins changed

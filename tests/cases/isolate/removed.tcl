@@ -1,0 +1,3 @@
+# A released buffer removed
+source [file join [file dirname [info script]] released.tcl]
+odb::dbInst_destroy [released_buffer]
