@@ -70,5 +70,17 @@ proc extract_layout { spef } {
                   > $stem.openrcx.log 2>@1 } message] || ![file exists $spef] } {
     error "ECO extraction: OpenROAD failed ($stem.openrcx.log): $message"
   }
+
+  # The writer stamps the time of the run into the header. The date is
+  # cleared, so that one layout gives the same SPEF in every build.
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  if { [regsub -line {^\*DATE ".*"$} $text {*DATE ""} text] != 1 } {
+    error "ECO extraction: $spef has no date line"
+  }
+  set handle [open $spef w]
+  puts -nonewline $handle $text
+  close $handle
   puts "ECO extraction: $spef by OpenRCX, cut resistances [join $cuts { }] ohm"
 }
