@@ -62,11 +62,12 @@ define equivalence
 	    tail -20 run.log; exit $$status
 endef
 
-# The checker's answer of a finished job: $(1) the job's folder. Only an
-# equivalent verdict passes.
+# The checker's answer of a finished job, in the project's words: $(1) the
+# job's folder. Only an equivalent verdict passes.
 define equivalence-answer
-	@grep -h -m1 'Verdict: EQUIVALENT' $(1)/run.log \
+	@grep -q 'Verdict: EQUIVALENT (exit 0)' $(1)/run.log \
 	    || { echo 'equivalence: no equivalent verdict in $(1)/run.log'; tail -3 $(1)/run.log; exit 1; }
+	@echo 'equivalence $(notdir $(1)): EQUIVALENT, with scan_en held at 0 ($(1)/run.log)'
 endef
 
 # Simulation of a unit bench
