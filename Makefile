@@ -34,7 +34,7 @@ help:
 	@echo 'make tech | check-withdrawn | synth-slice | synth-top | equiv-slice | test | ci | signoff-early | signoff | views | check-views | check-withdrawn-views'
 	@echo 'release 1.1: make eco-tree | eco-bench | eco-bench-frozen | synth-eco-top | patch-top | equiv-eco-top | views-eco'
 	@echo 'release 1.2: make views-slice-hold | hold-top | equiv-hold-top | views-hold | check-view-timing-hold | check-port-hold | signoff-earlier'
-	@echo 'release 1.3: make input-wires-released | isolate-slice | equiv-iso-slice | views-slice-iso | iso-top | views-iso | check-boundary-iso | check-top-ports-iso'
+	@echo 'release 1.3: make input-wires-released | isolate-slice | isolate-slice-cases | equiv-iso-slice | views-slice-iso | iso-top | views-iso | check-boundary-iso | check-top-ports-iso'
 
 # Stage keys
 # A key holds the hash of a stage's inputs and settings. It is rewritten only
@@ -176,7 +176,7 @@ signoff-early: $(PLACED)/oam_slice.def $(TOP_SYNTH)/nightjar_oam.v
 	signoff run signoff/oam_slice.toml --early $(PLACED)/oam_slice.def
 	signoff run signoff/nightjar_oam.toml --early $(TOP_SYNTH)/nightjar_oam.v
 
-# Whole sign-off of release 1.3
+# Whole sign-off of the current release, whose layouts are release 1.3's
 # Every level is built to GDS through releases 1.0, 1.1, 1.2 and 1.3, ECOs
 # included: both levels and their timing ECO, the functional ECO of release
 # 1.1, the slice's views on sign-off's extraction and the port hold ECO of
