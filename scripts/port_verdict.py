@@ -5,7 +5,7 @@ import argparse
 import sys
 
 from port_table import COLUMNS
-from slack_tables import ParseError, number
+from slack_tables import ParseError, flat_rows, number
 
 DIRECTIONS = ("input", "output")
 
@@ -15,22 +15,17 @@ def read_table(path):
     ports = dict.fromkeys(DIRECTIONS, 0)
     largest = dict.fromkeys(DIRECTIONS)
     disagree = dict.fromkeys(DIRECTIONS, 0)
-    with open(path) as stream:
-        if stream.readline().rstrip("\n").split("\t") != COLUMNS:
-            raise ParseError(f"{path}: header is not {' '.join(COLUMNS)}")
-        for line_number, line in enumerate(stream, 2):
-            where = f"{path} line {line_number}"
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(COLUMNS) or fields[1] not in DIRECTIONS:
-                raise ParseError(f"{where}: not a row of the port table")
-            direction = fields[1]
-            ports[direction] += 1
-            values = [None if text == "-" else number(text, where) for text in fields[3:7]]
-            for signoff, flat in (values[0:2], values[2:4]):
-                if signoff is not None and flat is not None:
-                    largest[direction] = max(abs(flat - signoff), largest[direction] or 0.0)
-            if fields[7] == "disagree":
-                disagree[direction] += 1
+    for where, fields in flat_rows(path, COLUMNS):
+        if fields[1] not in DIRECTIONS:
+            raise ParseError(f"{where}: not a row of the port table")
+        direction = fields[1]
+        ports[direction] += 1
+        values = [None if text == "-" else number(text, where) for text in fields[3:7]]
+        for signoff, flat in (values[0:2], values[2:4]):
+            if signoff is not None and flat is not None:
+                largest[direction] = max(abs(flat - signoff), largest[direction] or 0.0)
+        if fields[7] == "disagree":
+            disagree[direction] += 1
     return ports, largest, disagree
 
 
