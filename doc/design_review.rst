@@ -440,7 +440,9 @@ and the RTL change, and nothing else. Nothing was run in that review. The
 findings R11-1 to R11-10 below were answered in the specification, and
 the runs named were made on the patched RTL with the testbench of release
 1.1 (``make eco-bench``, and the sign-off command's bench and gate
-simulation checks in the ECO's whole run).
+simulation checks in the ECO's whole run). Rows R11-2, R11-4 and R11-9
+name runs that release 1.4 adds to that testbench, in ``make eco-bench``
+at commit 2a5c045.
 
 .. list-table::
    :header-rows: 1

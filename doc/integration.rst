@@ -581,6 +581,20 @@ loads that the views assume are those of release 1.2: a BUFx2_ASAP7_75t_R
 on every slice input but the clock, stated in the slice's SDC files, no
 driver in the top's, and 4 fF on every output of both levels.
 
+Release 1.4
+-----------
+
+Release 1.4 changes no layout. Its views are release 1.3's, written again
+from the same layouts with byte-equal LEF, Liberty, netlist and SDC files.
+Two files differ in bytes only: the GDS of each level, whose library and
+structure records no longer carry the time of the build, and the SPEF,
+whose ``*DATE`` line is now empty. Chip integration need not take them
+again. The interface specification now gives the edges of the alarm path
+(section Framer alarm update) and corrects one figure: a slice access
+enters the core 6 ``clk`` cycles after its AXI request is accepted, not at
+most 4, so the bound on a slice access at any framer rate comes to 60
+``axi_clk`` cycles, within the 80 that the specification states.
+
 Estimates
 ---------
 
