@@ -77,8 +77,7 @@ or run covers yet.
      - serious
      - Both readies are high for one admission cycle a frame, just before
        the read slot, and ``pkt_desc_ready`` only while the command queue
-       has room. Latency counts from the transfer, 4 edges, or 5 behind a
-       scan command.
+       has room. Latency counts from the transfer, 4 edges.
      - ``workload`` (150 offers a slice with random gaps of 6 and 7 cycles,
        then 120 back to back) reports ``cmd_latency_max_cycles`` 4 and
        ``ready_wait_max_cycles`` 5 (route_02). In every run a command

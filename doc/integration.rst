@@ -197,8 +197,8 @@ Reset           Domain        Minimum                           What it clears, 
                                                                 ``irq`` falls. The reset values of the
                                                                 profiles and aging periods are then loaded
                                                                 into the core. A counter or summary word
-                                                                whose clear-on-read was in flight loses its
-                                                                value.
+                                                                whose clear-on-read the core side still
+                                                                completes loses its value.
 ``alarm_rst_n`` ``alarm_clk`` 12.9 ns (4 ``alarm_clk`` cycles)  both halves of the alarm crossing and
                                                                 ``ALARM_DROPS``
 =============== ============= ================================= ==========================================

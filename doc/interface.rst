@@ -132,7 +132,8 @@ Bits      Field     Value
 [26]      r         1 while the circuit is in LOPS
 [25:24]   m         10 while the framer reports RDI, else 00
 [23:16]   zero      fragmentation and length, always 0
-[15:0]    seq       the circuit's transmit sequence number
+[15:0]    seq       the circuit's transmit sequence number before this
+                    request's increment
 ========= ========= ======================================================
 
 The transmit sequence number is incremented (modulo 2^16) by each request.
@@ -209,9 +210,10 @@ instant, either may act as the earlier one.
 ====================================== ==========================================
 Step                                   Edge
 ====================================== ==========================================
-an update on the framer ports takes    the next ``alarm_clk`` edge; it is dropped
-one of the crossing's two entries      there and counted in ``ALARM_DROPS`` when
-                                       the framer side sees both entries taken
+an update on the framer ports takes    the second ``alarm_clk`` edge (the first
+one of the crossing's two entries      registers the ports); it is dropped there
+                                       and counted in ``ALARM_DROPS`` when the
+                                       framer side sees both entries taken
 the core side passes the oldest entry  the 3rd ``clk`` edge after the entry was
 on                                     taken, or the first later edge that
                                        passes no other entry and at which the
@@ -302,11 +304,12 @@ next update.
 
 Aging. An aging timer at the top raises profile ``p``'s tick every ``T``
 cycles (``T = 0`` means no ticks). A background scan visits every circuit
-of a slice in turn, one a frame when the receive state's scan slot is free.
-A pass takes at least 512 frames (3,072 cycles). At the start of each pass
-the ticks raised since the previous pass start are taken for that pass;
-a circuit counts aging only in a pass in which its profile ticked. A visit
-to an enabled circuit in such a pass does:
+of a slice in ascending circuit order, one a frame, except a frame in which
+a host write of ``RX`` or a host read of ``TX`` of that slice takes the
+scan's slots. A pass takes at least 512 frames (3,072 cycles). At the start
+of each pass the ticks raised since the previous pass start are taken for
+that pass; a circuit counts aging only in a pass in which its profile
+ticked. A visit to an enabled circuit in such a pass does:
 
 * idle flag clear: set it (the circuit was heard from since the last tick);
 * idle flag set, not in LOPS: ``C = min(C + 1, 127)``; if ``C >= N_in``,
@@ -345,10 +348,11 @@ Each LOPS entry found by the scan (the scan never ends LOPS) yields one command 
 visit that would need a command while the command queue has no room is
 not done; the same circuit is visited again in the next frame.
 
-Latency. A descriptor transfers at edge 0. Its command is presented on
-``fr_cmd_valid`` from edge 4, or from edge 5 when a scan command of the
-same slice is presented at edge 4, provided ``fr_cmd_ready`` was high since
-the transfer. The bound required is 8 edges.
+Latency. A descriptor transfers at edge 0, the edge that ends its slice's
+admission cycle. Its command is presented on ``fr_cmd_valid`` from edge 4,
+provided ``fr_cmd_ready`` was high since the transfer. A scan command is
+presented from the first edge after its slice's admission edge, or once
+the commands queued ahead of it have left. The bound required is 8 edges.
 
 Admission and throughput
 ------------------------
@@ -359,7 +363,7 @@ at most one cycle a frame (the admission cycle), so each accepts one
 transfer a frame: one ingress and one egress event every 6 cycles,
 sustained, with host accesses interleaved. A producer waits at most 5
 cycles for ready while the block is running and, for descriptors, while
-``fr_cmd_ready`` has been high.
+``fr_cmd_ready`` has been high for the last 8 cycles.
 
 ``pkt_desc_ready`` is high in the admission cycle only while the command
 queue has room for every command that may still enter it (the descriptors
@@ -403,6 +407,8 @@ of 8 entries beside a 512-bit changed vector. The FIFO never stalls the
 slice: an event that finds it full sets only the circuit's bit in the
 changed vector. The top collects events from the slices round-robin into a
 top event FIFO of 32 entries, which the host pops by reading ``EVENT``.
+The collector's rate is free, so an event may find its slice FIFO full
+while the top FIFO has room.
 
 The changed vector is read as 16 summary words per slice, clear-on-read.
 A bit that is set in the same cycle as its word is read and cleared stays
@@ -434,7 +440,9 @@ Host address map
 Addresses are byte addresses; accesses are 32-bit words. A write with
 ``WSTRB`` other than 1111, an access to an unmapped address, a write to a
 read-only register and a refused value answer SLVERR and change nothing.
-Bit 19 of the address selects the class:
+Address bits [1:0], and written bits outside a register's fields, are
+ignored. Bits outside a register's fields read as 0. Bit 19 of the address
+selects the class:
 
 * ``addr[19] = 0``: top registers (below).
 * ``addr[19] = 1``: slice ``addr[18:16]``. ``addr[15] = 0`` addresses
@@ -459,9 +467,9 @@ Offset      Name           Access Fields
 0x0000C     IRQ_ENABLE     R/W    [2:0] enables of IRQ_STATUS[2:0]; reset 0
 0x00010     EVENT          R      pops one event (event word above)
 0x00014     ALARM_DROPS    R      [15:0] updates dropped at the crossing, wrapping;
-                                  cleared by alarm_rst_n alone; a read within 8
-                                  axi_clk cycles after an alarm reset may return
-                                  any value
+                                  cleared by alarm_rst_n alone; a read from the fall
+                                  of alarm_rst_n until 8 axi_clk cycles after it
+                                  rises may return any value
 0x00040+4p  PROFILE[p]     R/W    [7:0] entry run, [15:8] exit run; each 1 to 127, or
                                   the write is refused; reset 8 and 8
 0x00060+4p  AGING[p]       R/W    [23:0] aging period in clk cycles: 0 (off) or 3,072
@@ -490,8 +498,7 @@ Word      Name       Access Fields
 Writes to counters and to other words answer SLVERR. A host write of RX
 raises no event and sends no command, even where it clears the LOPS flag
 or the received defects; the framer keeps the last command's conditioning
-until the circuit's next descriptor. Address bits [1:0], and written bits
-outside a register's fields, are ignored. A write of ``AGING[p]``, and the
+until the circuit's next descriptor. A write of ``AGING[p]``, and the
 load of the periods after a reset, restart profile ``p``'s timer.
 
 Slice registers
@@ -545,9 +552,8 @@ host read of SUMMARY[w] and an event        the event's bit is either returned o
                                             left set, never lost
 =========================================== ========================================
 
-The host has one access outstanding at a time (AXI4-Lite with a single
-outstanding transaction per direction; the slave takes a read or a write,
-never both at once).
+The host may offer a read and a write together. The slave takes one
+access at a time and alternates between reads and writes while both wait.
 
 Resets
 ------
@@ -586,20 +592,27 @@ rst_n         12.9 ns      Clears the slices, the core side of the host bridge, 
                            packet-side readies stay low, and the AXI side holds
                            AWREADY and ARREADY low for core addresses; an access to
                            a core address already accepted when the reset began
-                           answers SLVERR.
+                           answers SLVERR, unless its response rises before the 6th
+                           rising edge of ``clk`` after ``rst_n`` falls, in which
+                           case it completes normally.
 axi_rst_n     8.9 ns       Returns the host registers to their reset values and the
-              (4 axi_clk   AXI slave to idle; ``irq`` falls. The core side of the
-              cycles)      bridge completes and discards any access in flight, and
-                           core addresses are not accepted again until it is idle
-                           and the reload below has ended. The reset values of the
-                           profiles and aging periods are then loaded into the core,
-                           and ``STATUS.core_ready`` rises. A counter or summary word
-                           whose clear-on-read access was in flight loses its value.
-                           The packet side is described below.
+              (4 axi_clk   AXI slave to idle; ``irq`` falls. An access to a core
+              cycles)      address accepted at or after the last rising edge of
+                           ``axi_clk`` before ``axi_rst_n`` falls is dropped without
+                           effect. One accepted earlier is completed by the core side
+                           and its response discarded, and a counter or summary word
+                           whose clear-on-read access is completed in this way loses
+                           its value. Core addresses are not accepted again until the
+                           core side is idle and the reload below has ended. The reset
+                           values of the profiles and aging periods are then loaded
+                           into the core, and ``STATUS.core_ready`` rises. The packet
+                           side is described below.
 alarm_rst_n   12.9 ns      Clears both halves of the alarm crossing and
               (4 alarm_clk ``ALARM_DROPS``. Updates in the crossing are lost and
               cycles)      repaired by the framer's scan. Updates are ignored while
-                           the crossing is in reset.
+                           the crossing is in reset, and an update on the ports at the
+                           10th rising edge of ``alarm_clk`` after ``alarm_rst_n``
+                           rises, or at any later edge, is taken.
 ============= ============ ===============================================================
 
 A host interface reset alone does not stop a core that is running. The
@@ -616,7 +629,8 @@ the latest, edge 21 for slice 7. The AXI side leaves reset at the fourth
 rising edge of ``axi_clk`` after ``axi_rst_n`` rises. The reload then
 sends the 16 values in 16 cycles and the level rises two cycles later, so
 a slice that waited has its readies high from edge ``26 + s`` after the AXI
-side left reset, edge 26 for slice 0. The testbench checks these bounds
+side left reset, edge 26 for slice 0. These edge numbers count the edge
+at which a ready is first sampled high. The testbench checks these bounds
 around a host interface reset:
 
 ==================================================== ===============================

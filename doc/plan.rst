@@ -277,17 +277,17 @@ Edge  Descriptor                       Counter k                  Control-word r
       ``rx_state`` takes the write     the bank select            ``rx_state`` data registered
 4     command in the south output      add and saturate, write    control word formed
       register, ``fr_cmd_valid`` high
-5     command, when a scan command                                word in the north output
-      held edge 4                                                 register, ``pkt_cwrsp_valid``
+5                                                                 word in the north output
+                                                                  register, ``pkt_cwrsp_valid``
                                                                   high
 ===== ================================ ========================== ===============================
 
-A command therefore leaves 4 edges after its descriptor, or 5 when a scan
-command of the same slice is presented at edge 4. The specification's
-bound is 8, so three edges are left for a pipeline stage that timing may
-need on the bank select or on the way to the south edge. Rebanking split
-the memories in width, not in depth, so the read path keeps the 2:1 bank
-select of the old banks and is no deeper than before the release.
+A command therefore leaves 4 edges after its descriptor. The
+specification's bound is 8, so four edges are left for a pipeline stage
+that timing may need on the bank select or on the way to the south edge.
+Rebanking split the memories in width, not in depth, so the read path
+keeps the 2:1 bank select of the old banks and is no deeper than before
+the release.
 
 The counter path needs no forwarding. Each read-modify-write is written
 back at edge 4, before the next read of the same memory (the host read in
