@@ -124,3 +124,8 @@ endef
 SIM_WORKERS        ?= 1
 SIM_THREAD_OPTIONS  = --threads $(SIM_WORKERS) --build-threads $(SIM_WORKERS)
 SIM_GATE_OPTIONS    = -nospecify
+
+# A start from random two-state values of every register and memory of the
+# design: $(1) seed, $(2) the design's top module. The rest of the bench stays
+# four-state.
+sim-random-start = --two-state=random:$(1) --two-state-module $(2)
