@@ -32,7 +32,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 
 help:
 	@echo 'make tech | check-withdrawn | synth-slice | synth-top | equiv-slice | test | ci | signoff-early | signoff | views | check-views | check-withdrawn-views'
-	@echo 'release 1.1: make eco-tree | eco-bench | eco-bench-frozen | synth-eco-top | patch-top | equiv-eco-top | views-eco'
+	@echo 'release 1.1: make eco-tree | eco-bench | eco-bench-frozen | eco-bench-mutants | eco-bench-start | synth-eco-top | patch-top | equiv-eco-top | views-eco'
 	@echo 'release 1.2: make views-slice-hold | hold-top | equiv-hold-top | views-hold | check-view-timing-hold | check-port-hold | signoff-earlier'
 	@echo 'release 1.3: make input-wires-released | isolate-slice | isolate-slice-cases | equiv-iso-slice | views-slice-iso | iso-top | views-iso | check-boundary-iso | check-top-ports-iso'
 
@@ -265,7 +265,7 @@ check-freeze:
 	$(PYTHON) scripts/check_freeze.py
 	$(PYTHON) scripts/check_freeze.py --folder tb --manifest runs/tb_freeze.tsv
 
-test: check-withdrawn check-freeze unit bench-misses eco-bench eco-bench-frozen eco-bench-cases eco-bench-mutants \
+test: check-withdrawn check-freeze unit bench-misses eco-bench eco-bench-frozen eco-bench-cases eco-bench-mutants eco-bench-start \
       check-xstate check-vt-cases \
       check-ir-split-cases scan-trace-cases
 	$(PYTHON) -m pytest -p no:cacheprovider tests -q

@@ -847,6 +847,17 @@ Run             What it does
                 figures, and the activity for power
 =============== ===========================================================
 
+The testbench also binds four checks into every slice: two commands in one
+cycle in the defect mapper, a push into the full command queue whose head
+does not leave, two of the ingress, scan and framer events in one cycle,
+and a second host request while one is outstanding. Each waits until its
+module has sampled its reset low, because the slice's local reset is a
+register that a random start can already read high. They run in the
+project's own simulations of ``tb/bench.f``, including random starts of
+``reset_all``. The sign-off command's bench may not bind into the design,
+and its mutants run on a flattened copy of the RTL, so neither carries
+them.
+
 Sign-off uses the installed ``signoff`` command with one configuration per
 level,
 ``signoff/oam_slice.toml`` and ``signoff/nightjar_oam.toml``, each of

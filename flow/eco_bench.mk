@@ -10,7 +10,7 @@ ECO_CHECKS_ON_1_0 ?= tests/cases/eco_checks_on_1_0.tsv
 ECO_CHECK_CASES   ?= tests/cases/eco_check_cases.tsv
 ECO_CASE_LOGS     := $(BUILD)/eco/cases
 
-.PHONY: eco-bench eco-bench-frozen eco-bench-cases eco-bench-mutants
+.PHONY: eco-bench eco-bench-frozen eco-bench-cases eco-bench-mutants eco-bench-start
 
 # A run is one word, its plusargs joined by '|'
 ECO_RUNS = $(shell $(PYTHON) -c 'import json, sys; \
@@ -108,3 +108,29 @@ eco-bench-mutants: $(ECO_TREE)/applied
 	@test -f $(ECO_MUTANTS) || { echo '$(ECO_MUTANTS) is missing'; exit 1; }
 	@test -n '$(strip $(ECO_MUTANT_ROWS))' || { echo '$(ECO_MUTANTS) lists no mutants'; exit 1; }
 	$(foreach row,$(ECO_MUTANT_ROWS),$(call eco-mutant-run,$(row)))
+
+# Random starts of the slice's checks
+# The checks that the testbench binds into each slice wait until their module
+# has sampled its reset low. From random starts of the design, the run of the
+# three resets must pass. With every check taken as having seen its reset
+# from the start, the same runs must fail on one of the checks.
+ECO_START_SEEDS ?= 1 2 3
+ECO_START_LOGS  := $(BUILD)/eco/start
+ECO_START_CASE  ?= tests/cases/slice_checks/guard_off.sed
+ECO_START_ROWS  ?= tests/cases/slice_checks/guard_off.tsv
+ECO_START_TREE  := $(ECO_START_LOGS)/guard_off
+
+define eco-start-run
+$(call simulate,nightjar_oam_tb,-f $(ECO_BENCH_LIST),$(ECO_START_LOGS)/reset_all_$(1).log,$(SIM_THREAD_OPTIONS) $(call sim-random-start,$(1),nightjar_oam) +test=reset_all)
+$(call simulate-misses,nightjar_oam_tb,-f $(ECO_START_TREE)/bench.f,$(ECO_START_TREE)/seed_$(1),$(SIM_THREAD_OPTIONS) $(call sim-random-start,$(1),nightjar_oam),$(ECO_START_ROWS))
+
+endef
+
+eco-bench-start: $(ECO_BENCH_LIST)
+	@rm -rf $(ECO_START_TREE) && mkdir -p $(ECO_START_TREE)
+	@cp -r $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_START_TREE)/
+	@sed -i -f $(ECO_START_CASE) $(ECO_START_TREE)/tb/slice_checks.sv
+	@test "$$(diff $(ECO_TREE)/tb/slice_checks.sv $(ECO_START_TREE)/tb/slice_checks.sv | grep -c '^>')" = 2 \
+	    || { echo '$(ECO_START_CASE) must change the guard of both check modules'; exit 1; }
+	@sed '/./s|^|$(ECO_START_TREE)/|' $(ECO_START_TREE)/tb/bench.f > $(ECO_START_TREE)/bench.f
+	$(foreach seed,$(ECO_START_SEEDS),$(call eco-start-run,$(seed)))

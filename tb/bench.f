@@ -26,5 +26,6 @@ rtl/top/host_regs.sv
 rtl/top/irq_ctrl.sv
 rtl/top/nightjar_oam.sv
 tb/oam_tb_pkg.sv
+tb/slice_checks.sv
 tb/oam_slice_agent.sv
 tb/nightjar_oam_tb.sv
