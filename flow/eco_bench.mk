@@ -130,7 +130,7 @@ eco-bench-start: $(ECO_BENCH_LIST)
 	@rm -rf $(ECO_START_TREE) && mkdir -p $(ECO_START_TREE)
 	@cp -r $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_START_TREE)/
 	@sed -i -f $(ECO_START_CASE) $(ECO_START_TREE)/tb/slice_checks.sv
-	@test "$$(diff $(ECO_TREE)/tb/slice_checks.sv $(ECO_START_TREE)/tb/slice_checks.sv | grep -c '^>')" = 2 \
-	    || { echo '$(ECO_START_CASE) must change the guard of both check modules'; exit 1; }
+	@test "$$(diff $(ECO_TREE)/tb/slice_checks.sv $(ECO_START_TREE)/tb/slice_checks.sv | grep -c '^>')" = 1 \
+	    || { echo '$(ECO_START_CASE) must change exactly the line of the checks'"'"' guard'; exit 1; }
 	@sed '/./s|^|$(ECO_START_TREE)/|' $(ECO_START_TREE)/tb/bench.f > $(ECO_START_TREE)/bench.f
 	$(foreach seed,$(ECO_START_SEEDS),$(call eco-start-run,$(seed)))

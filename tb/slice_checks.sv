@@ -8,6 +8,24 @@
 // runs of tb/bench.f read this file, and a netlist without these modules
 // would carry no checks.
 
+module reset_seen (
+    input  logic clk,
+    input  logic rst_n,
+    output logic armed
+);
+
+    bit seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            seen <= 1'b1;
+        end
+    end
+
+    assign armed = seen && rst_n;
+
+endmodule
+
 module defect_mapper_checks (
     input logic clk,
     input logic rst_n,
@@ -20,12 +38,12 @@ module defect_mapper_checks (
     input logic alarm_event
 );
 
-    bit seen_reset = 1'b0;
+    logic armed;
+
+    reset_seen u_guard (.clk(clk), .rst_n(rst_n), .armed(armed));
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            seen_reset <= 1'b1;
-        end else if (seen_reset) begin
+        if (armed) begin
             assert (!(post_valid && scan_hit))
                 else oam_tb_pkg::fail($sformatf("%m: two commands in one cycle"));
             assert (!(queue_push && queue_held && queue_full))
@@ -45,12 +63,12 @@ module slice_host_port_checks (
     input logic active
 );
 
-    bit seen_reset = 1'b0;
+    logic armed;
+
+    reset_seen u_guard (.clk(clk), .rst_n(rst_n), .armed(armed));
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            seen_reset <= 1'b1;
-        end else if (seen_reset) begin
+        if (armed) begin
             assert (!(host_req_valid && (waiting || active)))
                 else oam_tb_pkg::fail($sformatf("%m: second host request outstanding"));
         end

@@ -1,2 +1,2 @@
 # The slice's checks as if each had seen its reset from the start
-s/bit seen_reset = 1'b0;/bit seen_reset = 1'b1;/
+s/^\( *bit seen = 1'b\)0;$/\11;/
