@@ -24,12 +24,12 @@ second host request outstanding  slice host port  a request while one waits or i
 Where they run
 --------------
 
-They are in ``tb/bench.f``, so every simulation of the project's own reads
-them: ``make bench-misses``, ``eco-bench`` (the sign-off's twelve runs and
-the two more), ``eco-bench-frozen``, ``eco-bench-cases``,
-``eco-bench-mutants`` and ``eco-bench-start``. In ``make test`` on this
-commit every passing run still passed and every listed miss failed with its
-listed first failure.
+They are in ``tb/bench.f``, which every run of the top testbench in the
+project's own targets reads: ``make bench-misses``, ``eco-bench`` (the
+sign-off's twelve runs and the two more), ``eco-bench-frozen``,
+``eco-bench-cases``, ``eco-bench-mutants`` and ``eco-bench-start``. In
+``make test`` on this commit every passing run still passed and every
+listed miss failed with its listed first failure.
 
 The sign-off command carries none of them, which was tried:
 
