@@ -19,3 +19,5 @@ iso_slice,sign-off,0.182,0.000,0.007,0,0,13600
 iso_top,sign-off,0.071,0.000,0.011,0,0,136161
 handoff_slice,sign-off,0.182,0.000,0.007,0,0,13600
 handoff_top,sign-off,0.071,0.000,0.011,0,0,136161
+checks_slice,sign-off,0.182,0.000,0.007,0,0,13600
+checks_top,sign-off,0.071,0.000,0.011,0,0,136161

@@ -91,3 +91,16 @@ Not run: random starts of other runs or seeds, the checks on any netlist,
 and the mutants under other runs. ``desc_room_always`` under ``workload``
 was tried and passes with the checks too: with that mutant the run never
 pushes into a full queue.
+
+Sign-off after the change
+-------------------------
+
+The sign-off's configurations and design files are unchanged, and only the
+listed misses of release 1.0 read the checks among its steps. ``make
+signoff`` on a clean checkout of commit 784159c took 91 minutes and gave
+release 1.4's verdicts line for line (rows ``checks_slice`` and
+``checks_top`` of the run table)::
+
+    signoff_oam_slice_iso    PASS   SIGNOFF PASS oam_slice_iso: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff_nightjar_oam_iso PASS   SIGNOFF PASS nightjar_oam_iso: 31 passed; not applicable: antenna, rebuilt, faults
+    bench_misses_1_0         PASS   bench-misses: PASS, 2 runs fail on release 1.0 as listed
